@@ -43,3 +43,21 @@ lane-image:
 .PHONY: lane-repair
 lane-repair:
 	$(call orfs,ldc_lane,$(DONT_USE_PLACE),TNS_END_PERCENT=10 do-3_place.sdc do-3_6_place_repair_timing)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+# Each stage restarts from the database of the one before; ORFS keeps them
+# all under results/. Global routing is judged before detailed routing.
+.PHONY: lane-cts lane-grt lane-route lane-final
+lane-cts: lane-legal
+	$(call orfs,ldc_lane,$(DONT_USE_PLACE),cts)
+
+lane-grt: lane-cts
+	$(call orfs,ldc_lane,$(DONT_USE_PLACE),grt)
+
+lane-route: lane-grt
+	$(call orfs,ldc_lane,$(DONT_USE_PLACE),route)
+
+lane-final: lane-route
+	$(call orfs,ldc_lane,$(DONT_USE_PLACE),finish)

@@ -74,6 +74,7 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export POST_FLOORPLAN_TCL  = $(LDC_ROOT)/flow/top/post_floorplan.tcl
+export POST_PDN_TCL        = $(LDC_ROOT)/flow/rules/m7_reserve.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

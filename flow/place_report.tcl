@@ -7,8 +7,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LDC_STAGE).odb 2_floorplan.sdc
 unset -nocomplain ::env(LDC_FLOW)
+
+# From the tree on, the clocks are propagated and the port budgets count
+# from the mean arrival at the registers.
+set routed [expr {[string index $::env(LDC_STAGE) 0] >= 5}]
+if {[string index $::env(LDC_STAGE) 0] >= 4} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(LDC_SDC)
-estimate_parasitics -placement
+if {$routed} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set out $::env(REPORTS_DIR)/$::env(LDC_STAGE)
 
 # Slack

@@ -14,9 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine cells and mesh
 # ----------------------------------------------------------------------------
 # M7 carries only 32 nm stubs on the two free tracks between reserved ones.
-# Reserved tracks lie at 0.016 + 0.192 k um, so a VDD stub at 0.080 and a
-# VSS stub at 0.144 (plus multiples of 0.192) keep their spacing to both.
-# Offsets count from the core edge at 1.08 um.
+# Reserved tracks are centered at 0.016 + 0.192 k um. With the core edge at
+# 1.08 um, this offset centers the VSS stub at 1.232 and the VDD stub at
+# 1.296 (tracks 19 and 20), and the pitch of 60 tracks repeats that. The
+# reserve itself is drawn after the grid, since pdngen drops stubs and
+# fails its channel repair beside the obstructions.
 # The M9 straps run under the bump columns: VDD at 25 + 50 k um, VSS 25 um
 # to the east of it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -24,7 +26,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 3.84  -offset 0.136
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 3.84  -offset 0.152
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8  -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 4.0   -spacing 21.0  -pitch 50.0  -offset 21.92
 add_pdn_connect -grid core -layers {M1 M2}
