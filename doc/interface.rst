@@ -64,11 +64,12 @@ status handshake a few ``pclk`` cycles apart.
 ======  ===========  ====  ===========================================  =========
 Offset  Name         Type  Fields                                       Reset
 ======  ===========  ====  ===========================================  =========
-0x000   CTRL         RW    0: ENABLE                                    0
+0x000   CTRL         RW    0: ENABLE, 1: COMMIT                         0
 0x004   STATUS       RO    0: AXI error eye 0, 1: AXI error eye 1,      0
                            2: row clamp, 3: segment miss,
                            4: tag mismatch, 8: core in reset,
-                           9: core busy (frame in progress)
+                           9: core busy (frame in progress),
+                           10: table load open
 0x008   FRAME_COUNT  RO    31:0 frames started since core reset         0
 0x010   BASE0_LO     RW    31:0 eye 0 buffer base, bits 11:0 ignored    0
 0x014   BASE0_HI     RW    7:0 eye 0 buffer base, bits 39:32            0
@@ -89,8 +90,29 @@ Offset  Name         Type  Fields                                       Reset
 0x7EC   CAL[251]     RW    31:0 calibration weight 251                  kept
 ======  ===========  ====  ===========================================  =========
 
+The configuration registers (0x010 to 0x038) reach the core only through a
+commit. Writing 1 to ``CTRL.COMMIT`` asks for them, and the next frame start
+copies all of them at once and clears the bit, which reads 1 until then.
+Writing 0 to it has no effect. A frame start that finds ``COMMIT`` clear
+keeps the previous copy, so a frame never runs on half of a multi-register
+update such as a 40-bit base. After ``presetn`` the copy offered holds the
+reset values until the first commit. A core reset keeps the register bank,
+so the first frame after it takes the last committed values.
+
+A write to the calibration window opens a table load, shown in
+``STATUS[10]``, and the next commit closes it. While a load is open, a frame
+start skips the fit and the lanes keep the coefficients of the last fit, so
+a frame never mixes two calibrations. The first frame after a core reset has
+no earlier fit and always fits. Software therefore writes the whole table
+and then sets ``COMMIT``, usually together with ``ENABLE``.
+
 SRC_W must be a multiple of 24, OUT_W must be even, and STEP must be even and
-at least 2. Offsets between 0x7F0 and 0x7FF, and all others not listed, read
+at least 2. Each line fetches its source rows again over the AXI port, so
+the sustained rate depends on the buffer size and the lens. With the nominal
+lens of the specification, eye buffers of up to 768 x 768 pixels keep every
+line of a 2400 x 2400 frame at 95% issue or more. Larger buffers are served
+at the full rate only where the scan line is flat, near mid-frame (1,152 x
+1,152 buffers reach 62% on the steepest lines and 83% over the frame). Offsets between 0x7F0 and 0x7FF, and all others not listed, read
 as 0 and ignore writes without an error.
 
 ``LAT_MAX`` is measured by the block itself. For each eye, the latency monitor
@@ -152,8 +174,27 @@ fitter is running             the fitter's pass has ended, and is then
 APB table write and read of   Accesses are performed one at a time in APB
 one word                      order; a read after a write returns the new
                               weight.
-APB register write during a   The write takes effect at the next frame start,
-frame                         when the configuration is copied.
+APB register write during a   The write takes effect at the first frame start
+frame                         after ``COMMIT`` is set.
+COMMIT written in the cycle   ``COMMIT`` stays set. The copy of that frame
+of a copy                     start uses the state before the write, and the
+                              next frame start takes the new values.
+Table write during a frame    The load stays open until a commit. Frame
+start                         starts in between keep the last fit's
+                              coefficients.
+One eye held back by its      Each eye's next frame starts only after both
+``pixE_ready``                eyes' fetch units have planned and fetched the
+                              last line of the current frame, so the other
+                              eye stops at its frame end until then. A
+                              consumer must not wait for one eye's next
+                              frame before it takes the other eye's pixels.
+``presetn`` during a copy     The core takes either the whole snapshot or
+                              none of it (section 9.3 of the
+                              specification), and a frame never starts on
+                              a partly cleared copy.
+``rst_n`` pulse during a      The access ends with ``apb_pslverr`` however
+table access                  short the pulse, and the next access is
+                              served normally.
 APB write to CTRL in the      Taken at the copy only if its synchronized value
 cycles of a copy              has arrived; otherwise at the next frame start.
 Fill write and footprint      The read always wins. The write waits in the

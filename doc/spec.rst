@@ -540,20 +540,42 @@ acknowledge handshakes of section 9.3.
 ----------
 
 While ``CTRL.ENABLE`` is set, the core runs frames back to back. At each frame
-start it copies the configuration from the register bank (section 9.3), runs
-the fitter for both eyes, writes the coefficients and configuration to the
-lanes and the planners, and then plans the frame's lines. A frame start waits
+start it copies the committed configuration from the register bank (section
+9.3), runs the fitter for both eyes, writes the coefficients and
+configuration to the lanes and the planners, and then plans the frame's
+lines. The fit is skipped while a calibration-table load is open, and the
+coefficients of the last fit then stay in the lanes and planners. After a
+core reset there is no earlier fit, so the first frame always fits. A frame start waits
 until both planners have planned the previous frame's last line, the fetch
 units are idle, and every lane has issued the previous frame's first sample,
 so that no lane's shadow registers are rewritten before it has adopted
-them. When
+them. The frame boundary is therefore common to both eyes. An eye whose
+``pixE_ready`` holds it back keeps its own lanes on the current frame's
+coefficients, because the new ones wait in the shadow registers, and the
+other eye waits at its frame end until both fetch units have finished. When
 ``CTRL.ENABLE`` is clear at a frame start, the core stays idle.
 
 9.3 Handshakes
 --------------
 
-The configuration handshake copies the register bank into the core at each
-frame start, so a write during a frame takes effect at the next one. The
+The configuration handshake copies a snapshot of the register bank into the
+core at each frame start. The snapshot is renewed from the bank only when the
+copy finds ``CTRL.COMMIT`` set, and ``COMMIT`` is then cleared, so a write
+during a frame takes effect at the first frame start after the next commit.
+The handshake also carries whether a fit may run: it may unless a
+calibration-table write has come since the last committed copy.
+
+The snapshot changes only at the ``pclk`` edge of the take, one cycle ahead
+of the acknowledge. ``presetn`` clears the snapshot and the acknowledge at the
+same edge, so the snapshot holds for at least one ``pclk`` period after the
+acknowledge rises. The core takes it one cycle after its synchronized
+acknowledge rises, at most four ``clk`` cycles after the acknowledge, which
+is well inside one ``pclk`` period of 10 ns. A
+``presetn`` during a copy therefore lets the core take the whole snapshot or,
+when the acknowledge falls first, abandon the copy without a frame start.
+The same holds for the table handshake, whose address and data the core
+captures in the cycle of its take. These arguments need a ``pclk`` period of
+at least five ``clk`` periods. The
 status handshake copies the core's flags and counters into the register bank
 continuously. The table handshake carries one calibration-table access from
 APB to the core, which performs it when the fitter is idle. After its own
@@ -570,7 +592,11 @@ because each is gated by the reset synchronizer's output, which asserts
 asynchronously. Bursts outstanding at that moment are dropped, so the AXI
 interconnect must be reset with the core. The register bank keeps its values,
 and the calibration table keeps its contents. A calibration-table access while
-the core is in reset completes with ``apb_pslverr`` and no effect.
+the core is in reset completes with ``apb_pslverr`` and no effect. The core's
+side of the table handshake keeps its ready level low after its reset until
+it has seen the request fall, so an access that was waiting when ``rst_n``
+pulsed ends with ``apb_pslverr`` however short the pulse, even when no
+``pclk`` edge fell inside it.
 
 ``presetn`` resets only the register bank and its side of each handshake.
 The core finishes the current frame on its copied configuration, and then
@@ -703,9 +729,37 @@ rises by less than a row over a segment there, and the color spread is
 horizontal). Each row is 96 bytes, so an eye needs 23,040 bytes per line of
 3,600 cycles, 6.4 bytes per cycle, and both eyes 12.8 bytes per cycle. A sixth
 row on some segments raises this to 14 bytes per cycle. The AXI port gives 16
-bytes per cycle, so the mid-frame load is 80% to 88% of the port. Buffers as
-wide as the panel, and the steeper lines near the frame's top and bottom,
-need more.
+bytes per cycle, so the mid-frame load is 80% to 88% of the port.
+
+Away from mid-frame the scan line is steeper in the source, and a segment
+needs up to 10 rows. Every line fetches its rows again, so the port then
+limits issue. The following table gives, for square eye buffers framed like
+the nominal lens (SCALE and the source center scaled with the width), the
+fetch of one eye on the worst line of the frame and the issue that the port
+allows there and averaged over the frame's lines. The figures come from the
+reference planner (``model/fetch_envelope.py``), every fourth line, with the
+port at 16 bytes per cycle shared by both eyes and 3,600 cycles per line.
+
+======  ===============  ===========  ==============  ===============
+Width   Mid-frame bytes  Worst bytes  Worst line (%)  Frame mean (%)
+======  ===============  ===========  ==============  ===============
+1,152   23,040           46,560       61.9            83.3
+1,056   21,120           42,816       67.3            88.9
+960     19,200           38,016       75.8            93.4
+864     17,280           33,984       84.7            97.7
+816     16,320           31,776       90.6            99.1
+768     15,360           30,048       95.8            99.9
+======  ===============  ===========  ==============  ===============
+
+The panels need 94.3% over the whole frame, and the block has no frame
+store with which to catch up. With the nominal lens, eye buffers up to
+768 x 768 pixels hold every line of the frame above 95% at the port, and
+buffers up to 936 x 936 hold the frame's mean above 94.3% only if the
+display accepts lines at varying rates. The 1,152 x 1,152 buffers of the
+sustained workload are served at the full rate in the middle of the frame
+alone. The interface states 768 x 768 as the largest eye buffer for a full
+frame at 120 Hz with this lens. Reusing rows from one line to the next would
+remove the limit and is not built.
 
 11.3 Fill writes
 ----------------

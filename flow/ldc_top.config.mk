@@ -52,6 +52,10 @@ export ADDER_MAP_FILE      =
 export SYNTH_ARGS          = -noabc
 export ABC_AREA            = 0
 
+# The port groups' reset synchronizers are equal, and synthesis would merge
+# them into one flop that gates ports on three edges.
+export SYNTH_KEEP_MODULES  = ldc_reset_sync
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------

@@ -34,6 +34,7 @@ lane-abstract:
 top-synth:
 	$(call orfs,ldc_top,$(DONT_USE_SYNTH),synth)
 	$(OPENROAD) -python -exit flow/top_floorplan.py $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/floorplan
+	cp $(TOP_BUILD)/floorplan/ldc_top.power.toml signoff/ldc_top.power.toml
 
 top-floorplan: top-synth
 	$(call orfs,ldc_top,$(DONT_USE_PLACE),TNS_END_PERCENT=5 floorplan)
@@ -60,3 +61,19 @@ top-image:
 
 top-repair:
 	$(call orfs,ldc_top,$(DONT_USE_PLACE),TNS_END_PERCENT=10 do-3_place.sdc do-3_6_place_repair_timing)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+.PHONY: top-cts top-grt top-route top-final
+top-cts: top-legal
+	$(call orfs,ldc_top,$(DONT_USE_PLACE),cts)
+
+top-grt: top-cts
+	$(call orfs,ldc_top,$(DONT_USE_PLACE),grt)
+
+top-route: top-grt
+	$(call orfs,ldc_top,$(DONT_USE_PLACE),route)
+
+top-final: top-route
+	$(call orfs,ldc_top,$(DONT_USE_PLACE),finish)

@@ -35,6 +35,7 @@ module ldc_apb_regs (
   output logic [19:0]   snap_src_cx,
   output logic [19:0]   snap_src_cy,
   output logic [10:0]   snap_step,
+  output logic          snap_fit,
 
   // Status handshake, serving side
   input  logic          core_ready,
@@ -102,6 +103,8 @@ module ldc_apb_regs (
   logic [19:0]  src_cx;
   logic [19:0]  src_cy;
   logic [10:0]  step;
+  logic         commit;
+  logic         table_open;
 
   // Status copy
   logic [31:0]  frame_count;
@@ -171,13 +174,47 @@ module ldc_apb_regs (
   end
 
   // ==========================================================================
+  // Commit and table load
+  // ==========================================================================
+  // A COMMIT written in the cycle of a take stays set for the next frame,
+  // since the take has already sampled the older value. A table write opens
+  // a load, which only a committed take closes.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      commit     <= 1'b0;
+      table_open <= 1'b0;
+    end else begin
+      if (bank_write && (word == ADDR_CTRL) && pwdata[1]) begin
+        commit <= 1'b1;
+      end else if (copy_take) begin
+        commit <= 1'b0;
+      end
+
+      if (table_start && pwrite) begin
+        table_open <= 1'b1;
+      end else if (copy_take && commit) begin
+        table_open <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Configuration snapshot
   // ==========================================================================
   // The core copies from this snapshot, never from the bank, so that a write
-  // landing during a copy cannot reach the core half-changed.
+  // landing during a copy cannot reach the core half-changed. Only a
+  // committed take renews it.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      snap_fit <= 1'b1;
+    end else if (copy_take) begin
+      snap_fit <= commit || !table_open;
+    end
+  end
+
   ldc_clock_gate u_snap_gate (
     .clk         (pclk),
-    .enable      (copy_take || !rst_n),
+    .enable      ((copy_take && commit) || !rst_n),
     .test_enable (scan_en),
     .gclk        (snap_clk)
   );
@@ -195,7 +232,7 @@ module ldc_apb_regs (
       snap_src_cx <= 20'h23F80;
       snap_src_cy <= 20'h23F80;
       snap_step   <= 11'd24;
-    end else if (copy_take) begin
+    end else if (copy_take && commit) begin
       snap_base0  <= {base0_hi, base0_lo};
       snap_base1  <= {base1_hi, base1_lo};
       snap_stride <= stride;
@@ -261,8 +298,8 @@ module ldc_apb_regs (
   always_comb begin
     read_data = '0;
     case (word)
-      ADDR_CTRL:        read_data = {31'h0, ctrl_enable};
-      ADDR_STATUS:      read_data = {22'h0, core_busy, !core_ready, 3'h0, flags};
+      ADDR_CTRL:        read_data = {30'h0, commit, ctrl_enable};
+      ADDR_STATUS:      read_data = {21'h0, table_open, core_busy, !core_ready, 3'h0, flags};
       ADDR_FRAME_COUNT: read_data = frame_count;
       ADDR_BASE0_LO:    read_data = {base0_lo, 12'h000};
       ADDR_BASE0_HI:    read_data = {24'h0, base0_hi};

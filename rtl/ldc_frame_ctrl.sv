@@ -21,6 +21,7 @@ module ldc_frame_ctrl
   input  logic [19:0]             snap_src_cx,
   input  logic [19:0]             snap_src_cy,
   input  logic [10:0]             snap_step,
+  input  logic                    snap_fit,
 
   // Configuration handshake, requesting side
   output logic                    copy_start,
@@ -120,12 +121,31 @@ module ldc_frame_ctrl
   logic [1:0]   coef_clk;
   logic         table_done_q;
   logic [3:0]   lane_adopted;
+  logic         fit_valid;
+  logic         copy_taken;
+  logic         copy_dropped;
 
   // Configuration copy
   logic [27:0]  copy_base0;
   logic [27:0]  copy_base1;
   logic [11:0]  copy_stride;
   logic [10:0]  copy_step;
+
+  // ==========================================================================
+  // Copy events
+  // ==========================================================================
+  // The handshake's done and abort are registered before their wide fanout.
+  // The snapshot holds for a whole pclk period after the acknowledge rises,
+  // so it is still settled a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_taken   <= 1'b0;
+      copy_dropped <= 1'b0;
+    end else begin
+      copy_taken   <= copy_done;
+      copy_dropped <= copy_abort;
+    end
+  end
 
   // ==========================================================================
   // Frame sequence
@@ -180,17 +200,22 @@ module ldc_frame_ctrl
         end
 
         FRAME_COPY: begin
-          if (copy_done) begin
+          if (copy_taken) begin
             frame_count <= frame_count + 32'd1;
             frame_state <= FRAME_FIT_START;
-          end else if (copy_abort) begin
+          end else if (copy_dropped) begin
             frame_state <= FRAME_IDLE;
           end
         end
 
         FRAME_FIT_START: begin
-          fit_start   <= 1'b1;
-          frame_state <= FRAME_FIT;
+          if (snap_fit || !fit_valid) begin
+            fit_start   <= 1'b1;
+            frame_state <= FRAME_FIT;
+          end else begin
+            word_index  <= '0;
+            frame_state <= FRAME_WORDS;
+          end
         end
 
         FRAME_FIT: begin
@@ -222,11 +247,21 @@ module ldc_frame_ctrl
     end
   end
 
+  // The coefficients of the last fit stay in the lanes and planners while a
+  // table load is open, but there are none to keep after a core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fit_valid <= 1'b0;
+    end else if (fit_done) begin
+      fit_valid <= 1'b1;
+    end
+  end
+
   // Adoption by the lanes, set after reset so the first frame does not wait
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_adopted <= 4'hF;
-    end else if ((frame_state == FRAME_COPY) && copy_done) begin
+    end else if ((frame_state == FRAME_COPY) && copy_taken) begin
       lane_adopted <= '0;
     end else begin
       lane_adopted <= lane_adopted | lane_sof;
@@ -238,7 +273,7 @@ module ldc_frame_ctrl
   // ==========================================================================
   ldc_clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (copy_done || !rst_n),
+    .enable      (copy_taken || !rst_n),
     .test_enable (scan_en),
     .gclk        (copy_clk)
   );
@@ -256,7 +291,7 @@ module ldc_frame_ctrl
       cfg_src_cx <= 20'h23F80;
       cfg_src_cy <= 20'h23F80;
       copy_step  <= 11'd24;
-    end else if (copy_done) begin
+    end else if (copy_taken) begin
       copy_base0  <= snap_base0;
       copy_base1  <= snap_base1;
       copy_stride <= snap_stride;

@@ -15,7 +15,9 @@ module ldc_gaze_capture (
 
   logic ready_q;
 
-  // Ready falls with the reset synchronizer's output, without a clock
+  // Ready falls with the port's reset synchronizer, without a clock. That
+  // synchronizer may release a cycle after this unit's reset, so a sample
+  // is taken only while the port shows ready.
   assign gaze_ready = ready_q && out_gate_n;
 
   always_ff @(posedge clk) begin
@@ -24,7 +26,7 @@ module ldc_gaze_capture (
       gaze_latest <= '0;
     end else begin
       ready_q <= 1'b1;
-      if (gaze_valid && ready_q) begin
+      if (gaze_valid && gaze_ready) begin
         gaze_latest <= gaze_data;
       end
     end

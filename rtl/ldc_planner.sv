@@ -239,8 +239,8 @@ module ldc_planner
   // Interval sequencing
   // --------------------------------------------------------------------------
   typedef enum logic [3:0] {
-    S_IDLE, S_WAIT, S_BOUNDS, S_MARGIN, S_CLIP, S_SEG, S_CLOSE_FIND, S_CLOSE_EMIT,
-    S_COLUMN, S_LIMIT_FIND, S_LIMIT_CAND, S_LIMIT_EMIT, S_LINE_END, S_FRAME_END
+    S_IDLE, S_WAIT, S_BOUNDS, S_MARGIN, S_CLIP, S_SEG, S_CLOSE_FIND, S_CLOSE_SPAN,
+    S_CLOSE_EMIT, S_COLUMN, S_LIMIT_FIND, S_LIMIT_CAND, S_LIMIT_EMIT, S_LINE_END, S_FRAME_END
   } state_e;
 
   state_e                 state;
@@ -385,10 +385,9 @@ module ldc_planner
     first_min = (f23 < f01) ? f23 : f01;
   end
 
-  // Segment event from the picked entry
+  // Segment event from the picked entry. The row span takes a cycle of its
+  // own, since the pick's multiplexer and the subtraction fill one.
   logic signed [13:0]     span;
-
-  assign span = 14'(win[pick].hi) - 14'($signed({1'b0, win[pick].lo}));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -470,12 +469,17 @@ module ldc_planner
         S_CLOSE_FIND: begin
           pick <= low_index;
           if (low_found) begin
-            state <= S_CLOSE_EMIT;
+            state <= S_CLOSE_SPAN;
           end else if (closing_line) begin
             state <= S_LIMIT_FIND;
           end else begin
             state <= S_COLUMN;
           end
+        end
+
+        S_CLOSE_SPAN: begin
+          span  <= 14'(win[pick].hi) - 14'($signed({1'b0, win[pick].lo}));
+          state <= S_CLOSE_EMIT;
         end
 
         S_CLOSE_EMIT: begin
@@ -506,7 +510,7 @@ module ldc_planner
           if (!col_match && !col_closed && !col_free) begin
             // Window full: close the lowest open segment and retry.
             pick  <= all_low_index;
-            state <= S_CLOSE_EMIT;
+            state <= S_CLOSE_SPAN;
           end else if (column == seg_b) begin
             touched_any <= 1'b1;
             touched_lo  <= (!touched_any || seg_a < touched_lo) ? seg_a : touched_lo;

@@ -63,8 +63,8 @@ module ldc_top
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // The synchronized core reset also gates the handshake outputs of the AXI,
-  // gaze and pixel ports, so they fall with rst_n and need no clock.
+  // Synchronized copies of the core reset gate the handshake outputs of the
+  // AXI, gaze and pixel ports, so they fall with rst_n and need no clock.
   // Synchronizers clear asynchronously on these resets, every other flop
   // takes them synchronously.
   /* verilator lint_off SYNCASYNCNET */
@@ -77,6 +77,44 @@ module ldc_top
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (core_rst_n)
+  );
+
+  // Each port group has its own synchronizer beside its ports, so that the
+  // gating of its handshake outputs is a short path from there.
+  /* verilator lint_off SYNCASYNCNET */
+  logic       axi_gate_n;
+  logic [1:0] gaze_gate_n;
+  logic [1:0] pix_gate_n;
+  /* verilator lint_on SYNCASYNCNET */
+
+  ldc_reset_sync u_axi_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (axi_gate_n)
+  );
+
+  ldc_reset_sync u_gaze0_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (gaze_gate_n[0])
+  );
+
+  ldc_reset_sync u_gaze1_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (gaze_gate_n[1])
+  );
+
+  ldc_reset_sync u_pix0_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (pix_gate_n[0])
+  );
+
+  ldc_reset_sync u_pix1_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (pix_gate_n[1])
   );
 
   ldc_reset_sync u_apb_reset_sync (
@@ -196,6 +234,7 @@ module ldc_top
   logic [19:0]  snap_src_cx;
   logic [19:0]  snap_src_cy;
   logic [10:0]  snap_step;
+  logic         snap_fit;
   logic [109:0] status_hold;
   logic         table_we_hold;
   logic [7:0]   table_addr_hold;
@@ -228,6 +267,7 @@ module ldc_top
     .snap_src_cx      (snap_src_cx),
     .snap_src_cy      (snap_src_cy),
     .snap_step        (snap_step),
+    .snap_fit         (snap_fit),
     .core_ready       (core_ready),
     .status_take      (status_take),
     .status_served    (status_served),
@@ -251,7 +291,7 @@ module ldc_top
   ldc_gaze_capture u_gaze_capture0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .out_gate_n  (core_rst_n),
+    .out_gate_n  (gaze_gate_n[0]),
     .gaze_valid  (gaze0_valid),
     .gaze_ready  (gaze0_ready),
     .gaze_data   (gaze0_data),
@@ -261,7 +301,7 @@ module ldc_top
   ldc_gaze_capture u_gaze_capture1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .out_gate_n  (core_rst_n),
+    .out_gate_n  (gaze_gate_n[1]),
     .gaze_valid  (gaze1_valid),
     .gaze_ready  (gaze1_ready),
     .gaze_data   (gaze1_data),
@@ -336,6 +376,7 @@ module ldc_top
     .snap_src_cx      (snap_src_cx),
     .snap_src_cy      (snap_src_cy),
     .snap_step        (snap_step),
+    .snap_fit         (snap_fit),
     .copy_start       (copy_start),
     .copy_idle        (copy_idle),
     .copy_done        (copy_done),
@@ -729,7 +770,7 @@ module ldc_top
   ldc_axi_master u_axi_master (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .out_gate_n    (core_rst_n),
+    .out_gate_n    (axi_gate_n),
     .m_axi_arid    (m_axi_arid),
     .m_axi_araddr  (m_axi_araddr),
     .m_axi_arlen   (m_axi_arlen),
@@ -874,7 +915,7 @@ module ldc_top
   ldc_merge u_merge0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .out_gate_n        (core_rst_n),
+    .out_gate_n        (pix_gate_n[0]),
     .even_valid        (smp_valid_q[0]),
     .even_data         (smp_data_q[0]),
     .even_color        (smp_color_q[0]),
@@ -899,7 +940,7 @@ module ldc_top
   ldc_merge u_merge1 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .out_gate_n        (core_rst_n),
+    .out_gate_n        (pix_gate_n[1]),
     .even_valid        (smp_valid_q[2]),
     .even_data         (smp_data_q[2]),
     .even_color        (smp_color_q[2]),
