@@ -9,6 +9,9 @@ include flow/lane.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/test.mk
+include flow/signoff.mk
+-include flow/own_checks.mk
+-include flow/sim_checks.mk
 
 .PHONY: help
 help:

@@ -74,7 +74,46 @@ R16   Cache lookup and bank addressing in     serious   A second cache stage ahe
       banks far from the Horner outputs.                spare cycle spent (spec 8.1, 11.1).
 ====  ======================================  ========  ======================================  ==============================
 
-2 Cases that held
+2 Second review
+===============
+
+A second review of the plan, again by reading alone, raised six cases
+after the RTL was written. Each was run on the design as it stood. The
+table gives the case, the outcome and what covers it now.
+
+====  ======================================  ========  ======================================  ==============================
+No.   Failing case                            Severity  Fix or reason                           Covered by
+====  ======================================  ========  ======================================  ==============================
+R17   Lines away from mid-frame need up to    serious   Not fixed. The envelope is stated       ``model/fetch_envelope.py``;
+      10 rows a segment. With 1,152-pixel               (spec 11.2, interface section 2):       bench ``top_edge`` (steep
+      buffers the steepest line gets 62% of             768 x 768 buffers hold 95% on every     lines, ``steep_issue_pct``)
+      the port it needs and the frame 83%,              line. Reusing rows from line to line
+      below the panels' 94.3%.                          is not built.
+R18   The broadcaster's free word order       serious   Already handled by R15: two passes      bench ``workload`` (five-row
+      feeds one row bank twice in a                     over the rows and two groups held,      segments)
+      five-row segment and stalls the fill.             measured 95.4% with five-row
+                                                        segments.
+R19   One eye held back by its pixel ready    serious   Already handled: a frame starts only    bench ``frame_sync``
+      while the other ends its frame: the               when both fetch units have finished,
+      shared copy could change the held                 and new coefficients wait in the lane
+      eye's base in mid-frame.                          shadows (spec 9.2, interface 4).
+R20   A frame starts between the two writes   serious   Fixed: ``CTRL.COMMIT`` and the table    bench ``frame_sync``
+      of a 40-bit base, or in the middle of             load flag (spec 9.3, interface 2).
+      a calibration load, and runs on half
+      an update.
+R21   ``presetn`` clears the configuration    serious   Already handled: the core copies a      bench ``cdc_resets``
+      while the core captures it.                       snapshot that changes only at the take
+                                                        and holds a ``pclk`` period after the
+                                                        acknowledge; the core takes it within
+                                                        four ``clk`` cycles (spec 9.3).
+R22   A five-cycle ``rst_n`` pulse between    serious   Already handled: the core's side of     bench ``cdc_resets``
+      two ``pclk`` edges during a table                 the table handshake keeps its ready
+      access: the APB side never sees it                low until the request falls, so the
+      and the bus hangs.                                access ends with ``apb_pslverr`` (spec
+                                                        9.4).
+====  ======================================  ========  ======================================  ==============================
+
+3 Cases that held
 =================
 
 Word packing, the bank map for footprints across two words or two segments,

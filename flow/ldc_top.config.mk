@@ -53,8 +53,10 @@ export SYNTH_ARGS          = -noabc
 export ABC_AREA            = 0
 
 # The port groups' reset synchronizers are equal, and synthesis would merge
-# them into one flop that gates ports on three edges.
-export SYNTH_KEEP_MODULES  = ldc_reset_sync
+# them into one flop that gates ports on three edges. The front end names
+# each instance's module apart.
+LDC_PORT_SYNCS             = axi gaze0 gaze1 pix0 pix1
+export SYNTH_KEEP_MODULES  = $(foreach group,$(LDC_PORT_SYNCS),ldc_reset_sync$$ldc_top.u_$(group)_reset_sync)
 
 # ----------------------------------------------------------------------------
 # Corners

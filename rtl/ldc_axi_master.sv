@@ -180,9 +180,9 @@ module ldc_axi_master
     assign q_pop          = beat_write[e] && head_last;
     assign head_addr[e]   = run_start[q_head] + beat_index;
 
-    // A run that is leaving in this cycle is never extended.
-    assign q_extend = q_take && (q_count != '0) && (br_stage_addr[e] == next_stage) &&
-                      !(q_pop && (q_count == (QP_W+1)'(1)));
+    // Only a run behind the head is extended, so that the choice does not
+    // wait for the read channel, which may be popping the head in this cycle.
+    assign q_extend = q_take && (q_count > (QP_W+1)'(1)) && (br_stage_addr[e] == next_stage);
     assign q_push   = q_take && !q_extend;
 
     always_ff @(posedge clk) begin

@@ -201,7 +201,10 @@ module ldc_fetch
   // ------------------------------------------------------------------------
   // Control
   // ------------------------------------------------------------------------
-  assign addr_ready = (allocated || allocate) && (mul_steps == '0);
+  // The issue starts from the registered allocation, because the slot and
+  // lead checks ahead of it fill a cycle. It costs a cycle only when the
+  // slot frees after the row address is formed.
+  assign addr_ready = allocated && (mul_steps == '0);
   assign br_valid   = (state == S_ISSUE);
   assign burst_take = br_valid && br_ready;
   assign sd_valid   = (state == S_DESC);

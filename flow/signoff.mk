@@ -1,0 +1,28 @@
+# ============================================================================
+# signoff.mk : full rebuild to GDS and sign-off of every level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Sign-off command on each level
+# ----------------------------------------------------------------------------
+# Each run writes its own folder, since a run empties it first. The lane's
+# views are written from its routed database before the top is built.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-lane signoff-top
+signoff-lane: lane-final
+	signoff run signoff/ldc_lane.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/ldc_lane
+
+signoff-top: lane-views top-final
+	signoff run signoff/ldc_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/ldc_top
+
+.PHONY: lane-views
+lane-views: lane-final
+	$(MAKE) lane-abstract LANE_ABSTRACT_STAGE=6_final
+
+# ----------------------------------------------------------------------------
+# Whole run
+# ----------------------------------------------------------------------------
+# Run with make -k, so that a failing level still lets the others and the
+# project's own checks run.
+signoff: signoff-lane signoff-top own-checks-lane own-checks-top sim-checks
