@@ -21,6 +21,11 @@ if {![info exists ::env(LDC_FLOW)]} {
 } else {
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   set_multicycle_path 9  -hold  -from [get_ports scan_en]
+
+  # The scan enable is timed against clk, and the clk to pclk bound would
+  # give its whole tree 909 ps into the APB bank. It changes only with both
+  # clocks stopped, so its paths into pclk are not timed in the flow.
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # ----------------------------------------------------------------------------

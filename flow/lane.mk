@@ -61,3 +61,18 @@ lane-route: lane-grt
 
 lane-final: lane-route
 	$(call orfs,ldc_lane,$(DONT_USE_PLACE),finish)
+
+# ----------------------------------------------------------------------------
+# ECO on the routed lane
+# ----------------------------------------------------------------------------
+# The ECO variant starts from the routed database of the base run and ends
+# in its own 6_final files and GDS.
+LANE_ECO_RESULTS := $(LANE_BUILD)/results/asap7/ldc_lane/eco
+
+.PHONY: lane-eco
+lane-eco:
+	mkdir -p $(LANE_ECO_RESULTS)
+	$(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=eco run RUN_SCRIPT=$(LDC_ROOT)/flow/rules/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco LDC_ECO_SOURCE=../base)
+	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+	$(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=eco do-6_report do-gds)

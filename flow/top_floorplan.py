@@ -87,12 +87,13 @@ def main(synth_odb, out_dir):
     # Outline
     # ------------------------------------------------------------------------
     # The spine is at least SPINE wide, and wide enough that the top's
-    # cells, grown as in the lane, fill the spine and the two lane channels
-    # to SPINE_DENSITY around the spine macros.
+    # cells, grown as in the lane, fill it to SPINE_DENSITY around the spine
+    # macros. The lane channels do not count, since soft blockages keep the
+    # placer's cells out of them.
     channel = snap_up(LANE_CHANNEL, row_h)
     core_h = snap_up(2 * lane_h + channel, row_h)
     macro_area = sum(size(i)[0] * size(i)[1] for i in staging + table)
-    needed = cell_area * ROUTED_GROWTH / SPINE_DENSITY + macro_area - 2 * lane_w * channel
+    needed = cell_area * ROUTED_GROWTH / SPINE_DENSITY + macro_area
     spine = snap_up(max(SPINE, needed / core_h), site_w * 2)
     core_w = snap_up(2 * lane_w + spine, site_w)
     x0 = y0 = CORE_MARGIN

@@ -304,8 +304,17 @@ module ldc_broadcaster
     land_entry <= group_start ? free_entry : rd_entry;
     land_beat  <= rd_beat;
     if (rd_go && group_start) begin
-      ent_row2[free_entry] <= rd_row2;
       ent_base[free_entry] <= group_addr;
+    end
+  end
+
+  // The row pair steers the credit updates of both entries, the idle one
+  // too, so it is reset to keep those updates known after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ent_row2 <= '0;
+    end else if (rd_go && group_start) begin
+      ent_row2[free_entry] <= rd_row2;
     end
   end
 

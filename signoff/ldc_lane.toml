@@ -6,8 +6,8 @@ design  = "designs/ldc_lane.json"
 
 [files]
 synth = "build/flow/ldc_lane/results/asap7/ldc_lane/base/1_2_yosys.v"
-odb   = "build/flow/ldc_lane/results/asap7/ldc_lane/base/6_final.odb"
-gds   = "build/flow/ldc_lane/results/asap7/ldc_lane/base/6_final.gds"
+odb   = "build/flow/ldc_lane/results/asap7/ldc_lane/eco/6_final.odb"
+gds   = "build/flow/ldc_lane/results/asap7/ldc_lane/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -31,6 +31,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops at the floorplan, and the chains are stitched after the first placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_data[60]", "fill_data[61]", "fill_data[62]", "fill_data[63]"]
+reason = "a fill word packs six 10-bit samples in bits 59:0 of the 64-bit bank word, and the broadcaster drives bits 63:60 low"
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -1,0 +1,114 @@
+# ============================================================================
+# eco.tcl : last slew, setup and hold repair on a routed level
+# ============================================================================
+
+# Run through ORFS 'run' with FLOW_VARIANT set to the ECO's variant and
+# LDC_ECO_SOURCE naming the routed database. The result is written as that
+# variant's 6_1_fill.odb, from which 'do-6_report do-gds' finish it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(LDC_ECO_SOURCE)/6_final.odb $::env(LDC_ECO_SOURCE)/6_final.sdc
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+# Scan enable stays free (LDC_FLOW), so that shift paths get their hold
+# repair too. Both corners read the routed extraction.
+set ::clock_tree_built 1
+read_sdc $::env(LDC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(LDC_ECO_SOURCE)/6_final.spef
+}
+
+# Sign-off holds every pin to 320 ps of slew, below the library's limit,
+# so the repair aims under it.
+set_max_transition 300 [current_design]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Each signal net's pins and their cells' places before the repair
+proc net_signatures {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+remove_fillers
+set before [net_signatures]
+source $::env(FASTROUTE_TCL)
+source $::env(LDC_ROOT)/flow/rules/clock_layers.tcl
+global_route -start_incremental
+source $::env(LDC_ROOT)/flow/rules/padding.tcl
+
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+repair_design -verbose
+repair_timing -setup -setup_margin 4 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+
+# Only new and resized cells move in the legalization.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+# Nets whose pins changed or moved lose their wires, so that the router
+# builds them again from the new guides.
+set moved 0
+set fresh 0
+dict for {name pins} [net_signatures] {
+  if {![dict exists $before $name]} {
+    incr fresh
+    continue
+  }
+  if {[dict get $before $name] eq $pins} continue
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+  incr moved
+}
+utl::info FLW 906 "ECO: $moved changed and $fresh new nets to route."
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -droute_end_iter 30 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

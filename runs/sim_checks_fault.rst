@@ -1,0 +1,121 @@
+.. ============================================================================
+.. sim_checks_fault.rst : scan shift and reset checks on bad inputs
+.. ============================================================================
+
+Simulation checks on bad inputs
+===============================
+
+Both simulation checks were run on the unchanged design and then on one or
+two deliberately broken inputs, each a scratch copy that was not kept.
+
+1 Scan shift
+------------
+
+The scan shift check was run on the lane's legal placement (``3_place.odb``,
+written out as Verilog by ``openroad``) and on the top's legal placement
+together with that lane netlist. Each chain's length and polarity are traced
+through the netlist and then measured by shifting a random pattern of 8,977
+(lane) or 45,847 (top) bits. The unchanged netlists passed with the figures
+in the following table, every scan flop on a chain.
+
+=====  =====  ======  =========  ==========================================
+Level  Chain  Length  Polarity   Make-up
+=====  =====  ======  =========  ==========================================
+lane   0-2    2,116   true
+lane   3      2,117   inverted
+top    0-2    5,590   true       1,358 top flops, two lane chains of 2,116
+top    3      5,592   true       1,358 top flops, two lane chains of 2,117
+top    4-6    5,590   true       as chains 0-2 through lanes 1 and 3
+top    7      5,592   true       as chain 3 through lanes 1 and 3
+top    8      611     inverted   ``pclk`` flops only
+=====  =====  ======  =========  ==========================================
+
+The lane holds 8,465 scan flops and the top 45,335 with its lanes. Each
+scan flop inverts, so a chain of even length returns the pattern true.
+
+In the first bad input, the ``SI`` pin of ``u_front.out_d2[0]``, the 74th
+flop of lane chain 1, was tied to ``1'b0``. The trace and the shift both
+failed, and the check returned 1::
+
+  FAIL trace: ldc_lane chain 1 ends nowhere after 73 flops
+  FAIL trace: 2043 of 8465 scan flops on no chain, e.g. cfg_data_q[20]$_DFF_P_
+      1  clk          -  -               -  -         73 ldc_lane
+  FAIL shift: chain 1: the pattern never appears at scan_out[1]
+  SCAN_SHIFT FAIL (3 items)
+
+In the second, the input of the scan-enable leaf buffer ``scan_en_leaf_100``
+was tied to ``1'b0``, which leaves the chain intact but keeps 24 flops of
+chain 1 on their functional input. Only the shift can see this. It failed on
+that chain alone and returned 1::
+
+      1  clk       2116  true            -  -         2116 ldc_lane
+  FAIL shift: chain 1: the pattern never appears at scan_out[1]
+  SCAN_SHIFT FAIL (1 items)
+
+2 Four-state reset
+------------------
+
+Icarus Verilog 13 cannot read the RTL, since ``ldc_csa_tree`` has a packed
+array parameter::
+
+  rtl/ldc_csa_tree.sv:8: sorry: packed array parameters are not supported yet.
+
+The check therefore simulates a word-level netlist that Yosys writes from
+the unchanged RTL, with the macros and the clock gate as black boxes and
+their bench models in Icarus. The bench samples the control outputs at the
+falling edge of their clock in six phases: idle after both resets, each reset
+alone on the idle core, a 96 x 6 frame, a core reset inside the next frame,
+and an APB reset inside a frame. The following table gives the samples of
+the unchanged run and the unknown samples for the unchanged RTL and for a
+copy in which the reset of ``ar_valid`` in ``ldc_axi_master`` was removed.
+
+================  ========  ===================  =========================
+Phase             Samples   Unknown, unchanged   Unknown, no ``ar_valid``
+                                                 reset
+================  ========  ===================  =========================
+idle              2,257     0                    200
+idle_core_reset   1,306     0                    98
+idle_apb_reset    2,481     0                    220
+frame             455,473   275,264              40,395
+frame_core_reset  454,483   2,104                40,298
+frame_apb_reset   24,802    0                    2,200
+================  ========  ===================  =========================
+
+With the reset removed, ``m_axi_arvalid`` is unknown from the first sample
+after reset, and the script returned 1::
+
+  UNKNOWN m_axi_arvalid = X at 69160 ps in idle
+  FAIL unknown: 83411 of 940702 samples were X or Z
+  RESET_XCHECK FAIL (3 items)
+
+The unchanged RTL also fails, in the frame phases only, so the check stands
+as a listed miss. Once the first fill is sent, ``m_axi_arvalid``,
+``pixE_valid``, ``pixE_sof`` and ``pixE_eol`` become unknown and no line
+completes::
+
+  UNKNOWN m_axi_arvalid = X at 1526070 ps in frame
+  FAIL unknown: 277368 of 940802 samples were X or Z
+  RESET_XCHECK FAIL (3 items)
+
+The unknown starts at ``ent_row2`` of the broadcaster's unused
+group-buffer entry, which has no reset. The ``bank_sent`` loop reads and
+writes ``bank_sent`` at an index taken from it, and in the netlist that
+write with an unknown index makes the credit counters unknown, although the
+entry sends nothing. Under the RTL's own four-state rules a write at an
+unknown index is ignored, and the gates compute the same bits whatever the
+index, so the silicon is not affected. A gate-level simulation of the
+synthesized netlist can show the same unknowns, depending on how the loop is
+mapped. In a scratch copy of the bench that set ``ent_row2`` of both
+broadcasters to 0 after reset, the sends, the credits and ``m_axi_arvalid``
+stayed known through the 230 ns around the first fill that were dumped,
+where the unchanged run had turned them unknown.
+
+3 Not run
+---------
+
+Neither level has a routed netlist yet, so the scan check has not been run on
+``6_final.v``. The RTL itself has not been simulated in four states. No
+frame completed in the reset check, so its frame phases have not been seen
+clean, and whether the bench's frame completes at all is not known. The
+scratch run with ``ent_row2`` set was stopped after 43 minutes in its first
+frame phase without a result, where the whole failing run takes 12 minutes.

@@ -1,0 +1,183 @@
+# ============================================================================
+# reset_xcheck.py : four-state reset simulation of the top
+# ============================================================================
+"""Run as: python3 scripts/reset_xcheck.py [--sources DIR] [--work DIR]
+
+Simulates ldc_top in Icarus Verilog from unknown flops through both resets,
+a frame and each reset alone. The RTL is taken from the file list of the
+top's design description, under DIR when given. When Icarus cannot read the
+RTL, Yosys writes it out as a word-level netlist, which is simulated
+instead. Ends with RESET_XCHECK PASS or RESET_XCHECK FAIL (exit 1).
+"""
+
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+DESIGN = ROOT / "designs/ldc_top.json"
+BENCH = ROOT / "tests/xcheck/ldc_xcheck_tb.sv"
+MACRO_MODELS = [
+    ROOT / "tb/models/fakeram_256x64.sv",
+    ROOT / "tb/models/fakeram_256x128.sv",
+    ROOT / "tb/models/fakeram7_256x32.sv",
+]
+GATE_MODEL = ROOT / "tests/unit/top_ctl_icg.sv"
+ICARUS_MAJOR = 13
+PHASES = ["idle", "idle_core_reset", "idle_apb_reset", "frame", "frame_core_reset", "frame_apb_reset"]
+FRAME_PHASES = ["frame", "frame_core_reset"]
+FRAME_LINES = 6
+
+failures = []
+
+
+def fail(item, text):
+    failures.append(item)
+    print(f"FAIL {item}: {text}")
+
+
+def stop(text):
+    print(f"FAIL run: {text}")
+    print("RESET_XCHECK FAIL")
+    sys.exit(1)
+
+
+def run(command, log, timeout):
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+    except FileNotFoundError:
+        stop(f"{command[0]} is not installed")
+    except subprocess.TimeoutExpired:
+        stop(f"{Path(command[0]).name} timed out after {timeout} s, see {log}")
+    return result.returncode
+
+
+def icarus():
+    compiler = shutil.which("iverilog")
+    if compiler is None:
+        stop("iverilog is not on PATH")
+    simulator = Path(compiler).parent / "vvp"
+    if not simulator.exists():
+        stop(f"no vvp beside {compiler}")
+    version = subprocess.run([compiler, "-V"], capture_output=True, text=True).stdout
+    found = re.search(r"version (\d+)", version)
+    if not found or int(found.group(1)) < ICARUS_MAJOR:
+        stop(f"{compiler} is not Icarus Verilog {ICARUS_MAJOR} or later")
+    return compiler, str(simulator)
+
+
+# Indexed selects and shifts go to multiplexer trees, since a Verilog shift
+# by an unknown amount is unknown in every bit, where the gates it stands for
+# pass the bits that agree.
+def synthesize(sources, work):
+    """Word-level netlist of the top, macros and clock gate as black boxes."""
+    netlist = work / "ldc_top_net.v"
+    script = work / "netlist.ys"
+    models = " ".join(str(p) for p in MACRO_MODELS + [GATE_MODEL])
+    text = (
+        f"read_verilog -sv -lib {models}\n"
+        f"read_slang --top ldc_top {' '.join(str(s) for s in sources)}\n"
+        "hierarchy -top ldc_top\n"
+        "proc\n"
+        "bmuxmap\n"
+        "demuxmap\n"
+        "bwmuxmap\n"
+        "techmap -map +/techmap.v t:$shift t:$shiftx t:$shl t:$shr t:$sshl t:$sshr\n"
+        "opt_clean\n"
+        f"write_verilog -noattr {netlist}\n")
+    if (netlist.exists() and script.exists() and script.read_text() == text
+            and all(netlist.stat().st_mtime > s.stat().st_mtime for s in sources)):
+        return netlist
+    script.write_text(text)
+    if run(["yosys", "-q", "-l", str(work / "yosys.log"), str(script)], work / "yosys.out", 3600):
+        stop(f"yosys did not write the netlist, see {work / 'yosys.log'}")
+    return netlist
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sources", default=str(ROOT))
+    parser.add_argument("--work", default=str(ROOT / "build/sim_checks/reset_xcheck"))
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    compiler, simulator = icarus()
+
+    sources = [Path(args.sources) / name for name in json.loads(DESIGN.read_text())["files"]]
+    for path in sources + MACRO_MODELS + [GATE_MODEL, BENCH]:
+        if not path.exists():
+            stop(f"{path} is missing")
+
+    # RTL first, the synthesized netlist when Icarus cannot read it
+    image = work / "xcheck.vvp"
+    models = [str(p) for p in MACRO_MODELS + [GATE_MODEL]]
+    command = [compiler, "-g2012", "-o", str(image), "-s", "ldc_xcheck_tb"]
+    status = run(command + models + [str(s) for s in sources] + [str(BENCH)],
+                 work / "rtl_compile.log", 1800)
+    if status == 0:
+        print(f"simulated: RTL of {len(sources)} files")
+    else:
+        errors = [l for l in (work / "rtl_compile.log").read_text().splitlines() if l.strip()]
+        print("Icarus cannot read the RTL:")
+        for line in errors[:3]:
+            print(f"  {line}")
+        netlist = synthesize(sources, work)
+        print(f"simulated: Yosys word-level netlist of the RTL ({netlist})")
+        status = run(command + ["-DLDC_NETLIST"] + models + [str(netlist), str(BENCH)],
+                     work / "netlist_compile.log", 3600)
+        if status:
+            stop(f"Icarus did not compile the netlist, see {work / 'netlist_compile.log'}")
+
+    # Simulation
+    log = work / "xcheck.log"
+    if run([simulator, "-n", str(image)], log, 7200):
+        stop(f"vvp failed, see {log}")
+    summary = None
+    phases = []
+    for line in log.read_text().splitlines():
+        if line.startswith(("UNKNOWN", "TIMEOUT")):
+            print(line)
+        found = re.match(r"PHASE (\w+) samples (\d+) unknown (\d+) lines (\d+) (\d+) beats (\d+)", line)
+        if found:
+            phases.append((found.group(1), *[int(v) for v in found.groups()[1:]]))
+        found = re.match(r"ldc_xcheck_tb: (\d+) samples, (\d+) unknown, (\d+) beats, "
+                         r"lines \d+ \d+, (\d+) APB time-outs", line)
+        if found:
+            summary = [int(v) for v in found.groups()]
+    if summary is None:
+        stop(f"the bench ended without its summary, see {log}")
+    samples, unknowns, beats, timeouts = summary
+
+    print(f"{'phase':<18}  {'samples':>8}  {'unknown':>8}  {'lines':>9}  {'beats':>6}")
+    previous = (0, 0)
+    for name, count, unknown, line0, line1, phase_beats in phases:
+        print(f"{name:<18}  {count:>8}  {unknown:>8}  {line0:>4} {line1:>4}  {phase_beats:>6}")
+        if name in FRAME_PHASES and min(line0 - previous[0], line1 - previous[1]) < FRAME_LINES:
+            fail("bench", f"phase {name} ended short of a frame ({line0} and {line1} lines)")
+        previous = (line0, line1)
+    missing = set(PHASES) - {p[0] for p in phases}
+    if missing:
+        fail("bench", f"phases {', '.join(sorted(missing))} did not run")
+    if samples == 0:
+        fail("bench", "no output was sampled")
+    if timeouts:
+        fail("bench", f"{timeouts} APB accesses never completed")
+    if unknowns:
+        fail("unknown", f"{unknowns} of {samples} samples were X or Z")
+
+    if failures:
+        print(f"RESET_XCHECK FAIL ({len(failures)} items)")
+        sys.exit(1)
+    print("RESET_XCHECK PASS")
+
+
+if __name__ == "__main__":
+    main()
