@@ -10,8 +10,8 @@ include flow/top.mk
 include flow/checks.mk
 include flow/test.mk
 include flow/signoff.mk
--include flow/own_checks.mk
--include flow/sim_checks.mk
+include flow/own_checks.mk
+include flow/sim_checks.mk
 
 .PHONY: help
 help:

@@ -4,6 +4,9 @@
 
 LANE_BUILD   := $(LDC_ROOT)/build/flow/ldc_lane
 LANE_RESULTS := $(LANE_BUILD)/results/asap7/ldc_lane/base
+# The routed lane as the ECO rounds leave it
+LANE_FINAL_VARIANT ?= eco2
+LANE_FINAL   := $(LANE_BUILD)/results/asap7/ldc_lane/$(LANE_FINAL_VARIANT)
 LANE_RTL     ?= $(call design_files,ldc_lane)
 LDC_VARS_ldc_lane = LANE_RTL="$(LANE_RTL)"
 
@@ -65,14 +68,24 @@ lane-final: lane-route
 # ----------------------------------------------------------------------------
 # ECO on the routed lane
 # ----------------------------------------------------------------------------
-# The ECO variant starts from the routed database of the base run and ends
-# in its own 6_final files and GDS.
-LANE_ECO_RESULTS := $(LANE_BUILD)/results/asap7/ldc_lane/eco
+# An ECO variant starts from the routed database of another variant and
+# ends in its own 6_final files and GDS. The second round starts from the
+# first and reads sign-off's extraction of it.
+LANE_ECO_FROM    ?= base
+LANE_ECO_VARIANT ?= eco
+LANE_ECO_SPEF    ?=
+LANE_ECO_RESULTS  = $(LANE_BUILD)/results/asap7/ldc_lane/$(LANE_ECO_VARIANT)
 
-.PHONY: lane-eco
+.PHONY: lane-eco lane-eco2
 lane-eco:
 	mkdir -p $(LANE_ECO_RESULTS)
-	$(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=eco run RUN_SCRIPT=$(LDC_ROOT)/flow/rules/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco LDC_ECO_SOURCE=../base)
+	$(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=$(LANE_ECO_VARIANT) run RUN_SCRIPT=$(LDC_ROOT)/flow/rules/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco LDC_ECO_SOURCE=../$(LANE_ECO_FROM) \
+	  LDC_ECO_SPEF_SLOW=$(if $(LANE_ECO_SPEF),$(LANE_ECO_SPEF)/SS.spef) \
+	  LDC_ECO_SPEF_FAST=$(if $(LANE_ECO_SPEF),$(LANE_ECO_SPEF)/FF.spef))
 	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
-	$(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=eco do-6_report do-gds)
+	$(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=$(LANE_ECO_VARIANT) do-6_report do-gds)
+
+# Second round, from the first round's sign-off extraction
+lane-eco2:
+	$(MAKE) lane-eco LANE_ECO_FROM=eco LANE_ECO_VARIANT=eco2 LANE_ECO_SPEF=$(SIGNOFF_OUT)/ldc_lane_eco/parasitics

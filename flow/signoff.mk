@@ -10,15 +10,21 @@
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-lane signoff-top
+# The lane takes two ECO rounds on its routed database: the first from the
+# flow's extraction, the second from the sign-off run's extraction of the
+# first.
 signoff-lane: lane-final
+	$(MAKE) lane-eco
+	-signoff run signoff/ldc_lane.toml -D variant=eco --only parasitics --out $(SIGNOFF_OUT)/ldc_lane_eco
+	$(MAKE) lane-eco2
 	signoff run signoff/ldc_lane.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/ldc_lane
 
 signoff-top: lane-views top-final
 	signoff run signoff/ldc_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/ldc_top
 
 .PHONY: lane-views
-lane-views: lane-final
-	$(MAKE) lane-abstract LANE_ABSTRACT_STAGE=6_final
+lane-views: signoff-lane
+	$(MAKE) lane-abstract LANE_ABSTRACT_STAGE=6_final LANE_VIEW_VARIANT=$(LANE_FINAL_VARIANT)
 
 # ----------------------------------------------------------------------------
 # Whole run

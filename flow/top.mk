@@ -15,16 +15,17 @@ LDC_VARS_ldc_top = TOP_RTL="$(TOP_RTL)"
 # One session for each corner: with both loaded, the fast view would take
 # the slow clock-to-output and hide hold at the top.
 LANE_ABSTRACT_STAGE ?= 6_final
+LANE_VIEW_VARIANT   ?= base
 LANE_VIEWS := $(LANE_BUILD)/views
 
 .PHONY: lane-abstract
 lane-abstract:
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow fast typical; do \
-	  $(call orfs,ldc_lane,$(DONT_USE_PLACE),ABSTRACT_SOURCE=$(LANE_ABSTRACT_STAGE) CORNERS=$$corner do-generate_abstract) || exit 1; \
-	  cp $(LANE_RESULTS)/ldc_lane_$$corner.lib $(LANE_VIEWS)/; \
+	  $(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=$(LANE_VIEW_VARIANT) ABSTRACT_SOURCE=$(LANE_ABSTRACT_STAGE) CORNERS=$$corner do-generate_abstract) || exit 1; \
+	  cp $(LANE_BUILD)/results/asap7/ldc_lane/$(LANE_VIEW_VARIANT)/ldc_lane_$$corner.lib $(LANE_VIEWS)/; \
 	done
-	cp $(LANE_RESULTS)/ldc_lane.lef $(LANE_VIEWS)/
+	cp $(LANE_BUILD)/results/asap7/ldc_lane/$(LANE_VIEW_VARIANT)/ldc_lane.lef $(LANE_VIEWS)/
 
 # ----------------------------------------------------------------------------
 # Top

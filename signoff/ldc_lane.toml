@@ -4,10 +4,14 @@
 include = "signoff/ldc_lane.limits.toml"
 design  = "designs/ldc_lane.json"
 
+# The routed lane is the last ECO round's variant.
+[vars]
+variant = "eco2"
+
 [files]
 synth = "build/flow/ldc_lane/results/asap7/ldc_lane/base/1_2_yosys.v"
-odb   = "build/flow/ldc_lane/results/asap7/ldc_lane/eco/6_final.odb"
-gds   = "build/flow/ldc_lane/results/asap7/ldc_lane/eco/6_final.gds"
+odb   = "build/flow/ldc_lane/results/asap7/ldc_lane/$variant/6_final.odb"
+gds   = "build/flow/ldc_lane/results/asap7/ldc_lane/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -13,11 +13,19 @@ load_design $::env(LDC_ECO_SOURCE)/6_final.odb $::env(LDC_ECO_SOURCE)/6_final.sd
 # ----------------------------------------------------------------------------
 # Scan enable stays free (LDC_FLOW), so that shift paths get their hold
 # repair too. Both corners read the routed extraction.
+# A round after a sign-off run reads that run's extraction of each corner
+# (LDC_ECO_SPEF_SLOW and LDC_ECO_SPEF_FAST), which is what sign-off times.
 set ::clock_tree_built 1
 read_sdc $::env(LDC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(LDC_ECO_SOURCE)/6_final.spef
+  set spef $::env(RESULTS_DIR)/$::env(LDC_ECO_SOURCE)/6_final.spef
+  set name LDC_ECO_SPEF_[string toupper $corner]
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set spef $::env($name)
+  }
+  read_spef -corner $corner $spef
 }
 
 # Sign-off holds every pin to 320 ps of slew, below the library's limit,

@@ -1,0 +1,126 @@
+# ============================================================================
+# check_utilization.py : routed lane utilization against its target
+# ============================================================================
+"""Run as: openroad -python -exit scripts/check_utilization.py ROUTED
+
+ROUTED is the lane's 6_final.odb or 5_route.odb. Prints the figures, one
+line for each failed item and ends with UTILIZATION PASS or UTILIZATION
+FAIL (exit 1).
+"""
+
+import os
+import sys
+
+import odb
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+# The outline is sized for 52% from the synthesized area times 1.16, and the
+# growth from synthesis to routing lies between 1.08 and 1.24. That range
+# moves the routed figure by at most about 4 points either way, which sets
+# the band.
+TARGET = 52.0
+UTILIZATION_RANGE = (48.0, 56.0)
+
+failures = []
+
+
+def fail(item, text):
+    failures.append(item)
+    print(f"FAIL {item}: {text}")
+
+
+def is_routed(block):
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getWire() is not None:
+            return True
+    return False
+
+
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+# Counted as the floorplan generator sizes the outline: standard cells, taps
+# and macros over the core area. Fillers and decaps (LEF CORE SPACER) are
+# left out, since they only take up what routing left free.
+def measure(block):
+    um = block.getDbUnitsPerMicron()
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
+    counts = dict.fromkeys(areas, 0)
+    unplaced = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / um / um
+        if master.isBlock():
+            kind = "macros"
+        elif master.isFiller() or master.getType() == "CORE_SPACER":
+            kind = "fill"
+        elif master.getType() in ("CORE_WELLTAP", "ENDCAP"):
+            kind = "taps"
+        else:
+            kind = "cells"
+        if not inst.isPlaced():
+            unplaced.append(inst.getName())
+        areas[kind] += area
+        counts[kind] += 1
+
+    if unplaced:
+        fail("placement", f"{len(unplaced)} instances not placed, e.g. {unplaced[0]}")
+
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / um / um
+    used = areas["cells"] + areas["taps"] + areas["macros"]
+    return 100.0 * used / core_area, core_area, areas, counts
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main(path):
+    if not os.path.exists(path):
+        print(f"FAIL input: {path} is missing")
+        print("UTILIZATION FAIL")
+        sys.exit(1)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        print(f"FAIL input: {path} holds no block")
+        print("UTILIZATION FAIL")
+        sys.exit(1)
+    block = chip.getBlock()
+
+    if not is_routed(block):
+        fail("routing", f"{block.getName()} has no routed signal net")
+    utilization, core_area, areas, counts = measure(block)
+    if core_area <= 0:
+        fail("core", "core area is empty")
+
+    for kind in ("cells", "taps", "macros", "fill"):
+        print(f"{kind:<7} {counts[kind]:>8,} {areas[kind]:>12,.1f} um2")
+    print(f"core    {core_area:>21,.1f} um2")
+    print(f"utilization {utilization:.1f}% (target {TARGET:.0f}%)")
+
+    low, high = UTILIZATION_RANGE
+    if not low <= utilization <= high:
+        fail("utilization", f"{utilization:.1f}%, allowed {low:.0f}% to {high:.0f}% once routed")
+    if failures:
+        print(f"UTILIZATION FAIL ({len(failures)} items)")
+        sys.exit(1)
+    print("UTILIZATION PASS")
+
+
+if len(sys.argv) != 2:
+    print("usage: openroad -python -exit scripts/check_utilization.py ROUTED")
+    print("UTILIZATION FAIL")
+    sys.exit(1)
+
+try:
+    main(sys.argv[1])
+except Exception as error:
+    print(f"FAIL crash: {error!r}")
+    print("UTILIZATION FAIL")
+    sys.exit(1)
