@@ -84,11 +84,12 @@ table gives the case, the outcome and what covers it now.
 ====  ======================================  ========  ======================================  ==============================
 No.   Failing case                            Severity  Fix or reason                           Covered by
 ====  ======================================  ========  ======================================  ==============================
-R17   Lines away from mid-frame need up to    serious   Not fixed. The envelope is stated       ``model/fetch_envelope.py``;
-      10 rows a segment. With 1,152-pixel               (spec 11.2, interface section 2):       bench ``top_edge`` (steep
-      buffers the steepest line gets 62% of             768 x 768 buffers hold 95% on every     lines, ``steep_issue_pct``)
-      the port it needs and the frame 83%,              line. Reusing rows from line to line
-      below the panels' 94.3%.                          is not built.
+R17   Lines away from mid-frame need up to    serious   Open. The port envelope is stated       ``model/fetch_envelope.py``;
+      10 rows a segment. With 1,152-pixel               (spec 11.2, interface section 2), but   bench ``top_edge``
+      buffers the steepest line gets 62% of             the steepest lines from 768 x 768       (``steep_issue_pct`` 61.1%,
+      the port it needs and the frame 83%,              buffers measured 61.1%, so the fill of  failing)
+      below the panels' 94.3%.                          tall segments limits them too. Reusing
+                                                        rows between lines is not built.
 R18   The broadcaster's free word order       serious   Already handled by R15: two passes      bench ``workload`` (five-row
       feeds one row bank twice in a                     over the rows and two groups held,      segments)
       five-row segment and stalls the fill.             measured 95.4% with five-row
@@ -106,11 +107,14 @@ R21   ``presetn`` clears the configuration    serious   Already handled: the cor
                                                         and holds a ``pclk`` period after the
                                                         acknowledge; the core takes it within
                                                         four ``clk`` cycles (spec 9.3).
-R22   A five-cycle ``rst_n`` pulse between    serious   Already handled: the core's side of     bench ``cdc_resets``
-      two ``pclk`` edges during a table                 the table handshake keeps its ready
-      access: the APB side never sees it                low until the request falls, so the
-      and the bus hangs.                                access ends with ``apb_pslverr`` (spec
-                                                        9.4).
+R22   A five-cycle ``rst_n`` pulse between    serious   A waiting access ends with              bench ``cdc_resets`` (fails
+      two ``pclk`` edges during a table                 ``apb_pslverr`` (spec 9.4). The bench   on accesses already performed)
+      access: the APB side never sees it                found that a read already performed
+      and the bus hangs.                                returned 0, because the reset cleared
+                                                        its data in flight; the data now has
+                                                        no reset, and the interface states
+                                                        that such an access completes
+                                                        normally.
 ====  ======================================  ========  ======================================  ==============================
 
 3 Cases that held

@@ -192,9 +192,11 @@ One eye held back by its      Each eye's next frame starts only after both
                               none of it (section 9.3 of the
                               specification), and a frame never starts on
                               a partly cleared copy.
-``rst_n`` pulse during a      The access ends with ``apb_pslverr`` however
-table access                  short the pulse, and the next access is
-                              served normally.
+``rst_n`` pulse during a      An access still waiting for the core ends with
+table access                  ``apb_pslverr`` and no effect, however short
+                              the pulse. One that the core had already
+                              performed completes normally, a read with its
+                              data. The next access is served normally.
 APB write to CTRL in the      Taken at the copy only if its synchronized value
 cycles of a copy              has arrived; otherwise at the next frame start.
 Fill write and footprint      The read always wins. The write waits in the

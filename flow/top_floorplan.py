@@ -30,6 +30,10 @@ LANE_CHANNEL = 10.0
 STAGING_CHANNEL = 10.0
 STAGING_FROM_NORTH = 12.0
 MACRO_HALO = 1.08
+# Lane origins sit on a common multiple of the row height (0.27 um) and the
+# M4 track pitch (0.048 um), so that the lanes' M4 pins lie on the top's
+# tracks. Off by half a pitch, one pin of each lane had no access point.
+LANE_GRID = 2.16
 BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
@@ -90,13 +94,15 @@ def main(synth_odb, out_dir):
     # cells, grown as in the lane, fill it to SPINE_DENSITY around the spine
     # macros. The lane channels do not count, since soft blockages keep the
     # placer's cells out of them.
-    channel = snap_up(LANE_CHANNEL, row_h)
-    core_h = snap_up(2 * lane_h + channel, row_h)
+    x0 = y0 = CORE_MARGIN
+    south_y = snap_up(y0, LANE_GRID)
+    north_y = snap_up(south_y + lane_h + LANE_CHANNEL, LANE_GRID)
+    channel = north_y - south_y - lane_h
+    core_h = snap_up(north_y + lane_h - y0, row_h)
     macro_area = sum(size(i)[0] * size(i)[1] for i in staging + table)
     needed = cell_area * ROUTED_GROWTH / SPINE_DENSITY + macro_area
     spine = snap_up(max(SPINE, needed / core_h), site_w * 2)
     core_w = snap_up(2 * lane_w + spine, site_w)
-    x0 = y0 = CORE_MARGIN
     die_w = core_w + 2 * CORE_MARGIN
     die_h = core_h + 2 * CORE_MARGIN
     spine_x = snap_up(x0 + lane_w, site_w)
@@ -109,7 +115,7 @@ def main(synth_odb, out_dir):
     placements = []
     for name, (column, row) in sorted(LANES.items()):
         x = x0 if column == 0 else snap_up(spine_x + spine, site_w)
-        y = y0 if row == 0 else snap_up(y0 + lane_h + channel, row_h)
+        y = south_y if row == 0 else north_y
         placements.append((name, x, y, "MY" if column == 1 else "R0"))
 
     # ------------------------------------------------------------------------
@@ -158,7 +164,7 @@ def main(synth_odb, out_dir):
     # them, so that the APB bank stands in the spine, while repair buffers
     # may still go there. Without them the APB bank filled the west channel
     # and global routing overflowed there.
-    channel_low = y0 + lane_h
+    channel_low = south_y + lane_h
     blockages = [(x0, channel_low, spine_x, channel_low + channel),
                  (spine_x + spine, channel_low, x0 + core_w, channel_low + channel)]
 

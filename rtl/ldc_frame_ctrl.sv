@@ -437,7 +437,6 @@ module ldc_frame_ctrl
       tbl_we           <= 1'b0;
       tbl_addr         <= '0;
       tbl_wdata        <= '0;
-      table_rdata_hold <= '0;
       table_done_q     <= 1'b0;
     end else begin
       table_done_q <= tbl_req && tbl_done;
@@ -450,10 +449,14 @@ module ldc_frame_ctrl
       end else if (tbl_done) begin
         tbl_req <= 1'b0;
       end
+    end
+  end
 
-      if (tbl_req && tbl_done) begin
-        table_rdata_hold <= tbl_we ? 32'h0 : tbl_rdata;
-      end
+  // The read data crosses to pclk once the acknowledge is seen there, which
+  // can be after a short core reset, so the reset leaves it alone.
+  always_ff @(posedge clk) begin
+    if (tbl_req && tbl_done) begin
+      table_rdata_hold <= tbl_we ? 32'h0 : tbl_rdata;
     end
   end
 

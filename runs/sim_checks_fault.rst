@@ -88,34 +88,40 @@ after reset, and the script returned 1::
   FAIL unknown: 83411 of 940702 samples were X or Z
   RESET_XCHECK FAIL (3 items)
 
-The unchanged RTL also fails, in the frame phases only, so the check stands
-as a listed miss. Once the first fill is sent, ``m_axi_arvalid``,
-``pixE_valid``, ``pixE_sof`` and ``pixE_eol`` become unknown and no line
-completes::
+The first run of the unchanged RTL also failed, in the frame phases only.
+Once the first fill was sent, ``m_axi_arvalid``, ``pixE_valid``,
+``pixE_sof`` and ``pixE_eol`` became unknown and no line completed::
 
   UNKNOWN m_axi_arvalid = X at 1526070 ps in frame
   FAIL unknown: 277368 of 940802 samples were X or Z
   RESET_XCHECK FAIL (3 items)
 
-The unknown starts at ``ent_row2`` of the broadcaster's unused
-group-buffer entry, which has no reset. The ``bank_sent`` loop reads and
-writes ``bank_sent`` at an index taken from it, and in the netlist that
-write with an unknown index makes the credit counters unknown, although the
-entry sends nothing. Under the RTL's own four-state rules a write at an
-unknown index is ignored, and the gates compute the same bits whatever the
-index, so the silicon is not affected. A gate-level simulation of the
-synthesized netlist can show the same unknowns, depending on how the loop is
-mapped. In a scratch copy of the bench that set ``ent_row2`` of both
-broadcasters to 0 after reset, the sends, the credits and ``m_axi_arvalid``
-stayed known through the 230 ns around the first fill that were dumped,
-where the unchanged run had turned them unknown.
+The unknown started at ``ent_row2`` of the broadcaster's idle group-buffer
+entry, which had no reset. The ``bank_sent`` loop writes ``bank_sent`` at an
+index taken from it, and in the netlist that write with an unknown index
+made the credit counters unknown, although the entry sends nothing. The row
+pair now has a reset (revision 87bff34). The bench's frame writes
+``CTRL.COMMIT`` with ``ENABLE``, since a frame otherwise runs on the reset
+configuration of 2400 x 2400 pixels. With both, every phase is clean and
+each frame completes its six lines on both eyes:
+
+================  ========  =======  =====  =====
+Phase             Samples   Unknown  Lines  Beats
+================  ========  =======  =====  =====
+idle              2,257     0        0      0
+idle_core_reset   1,306     0        0      0
+idle_apb_reset    2,481     0        0      0
+frame             25,921    0        6      576
+frame_core_reset  26,158    0        12     1,152
+frame_apb_reset   26,011    0        18     1,728
+================  ========  =======  =====  =====
+
+The whole check took 14 minutes, most of it in Yosys and the netlist's
+compilation.
 
 3 Not run
 ---------
 
 Neither level has a routed netlist yet, so the scan check has not been run on
-``6_final.v``. The RTL itself has not been simulated in four states. No
-frame completed in the reset check, so its frame phases have not been seen
-clean, and whether the bench's frame completes at all is not known. The
-scratch run with ``ent_row2`` set was stopped after 43 minutes in its first
-frame phase without a result, where the whole failing run takes 12 minutes.
+``6_final.v``. The RTL itself has not been simulated in four states, only
+the word-level netlist that Yosys writes from it.

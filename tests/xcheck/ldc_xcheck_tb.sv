@@ -381,7 +381,7 @@ module ldc_xcheck_tb;
     configure();
     gaze0_valid = 1'b1;
     gaze1_valid = 1'b1;
-    apb_access(1'b1, 12'h000, 32'h1);
+    apb_access(1'b1, 12'h000, 32'h3);
     run_frame();
 
     // Core reset alone inside the next frame, then a whole frame

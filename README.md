@@ -10,45 +10,57 @@ holds the AXI4 read master, the fetch planners and fill broadcasters, the
 fitter with its calibration table, the APB registers and the merge onto two
 pixel streams. The design is built for ASAP7 with OpenROAD-flow-scripts.
 
-![Placed top](runs/top_03_placed.png)
+![Routed lane](runs/lane_06_routed.png)
 
-The picture is the top after legal placement, run `top_03`: the four lanes
-stand 2 x 2 around the spine, with the staging buffers at its north end, the
-calibration table in the middle and the merges at the south end.
+The picture is the routed lane of run `lane_06`: the eight tile-cache banks
+stand in two groups in the west half, each pair of columns facing a shared
+channel, and the map and filter pipeline fills the east half up to the port
+edge that faces the spine. The top after its clock tree (run `top_05`) is
+in `runs/top_05_tree.png`.
 
-**Status: not signed off.** The specification, the slot protocol models, the
-reference model, the RTL of both levels and the self-checking testbench are
-complete, and the bench passes with its figures at target. Both levels are
-placed. The lane is within 4 ps of the period at placement; the top misses
-by 253 ps, mostly on its single core reset net. Neither level has a clock
-tree or routing, and no whole `signoff run` has been made.
+**Status: not signed off.** The specification, models, RTL and bench are
+complete, and the bench passes at both levels. The lane has been taken to
+GDS and through two ECO rounds, and a whole `signoff run` of it has been
+recorded; it fails on a few timing endpoints, 13 slew pins, four M4 spacing
+errors between stacked banks and its share of the IR drop. The top has its
+clock tree, but its global routing stopped on a pin-access error at the
+lanes, whose cause is fixed in the floorplan generator and not yet run. No
+top GDS exists, and RTL freeze is not declared.
 
 ## Targets and measured results
 
-Bench figures are from commit e811065 (sign-off's bench check, all ten runs
-passing). Placed figures come from the run named in the last column, whose
-record is under `runs/`, at the slow corner with 5% OCV and 27 ps of setup
-uncertainty and ideal clocks.
+Figures come from the run named in the last column, whose record is under
+`runs/`. Timing is at the slow corner with 5% OCV and 27 ps of setup
+uncertainty. Bench figures are from the sign-off command's bench check on
+commit COMMIT_BENCH. Figures that pass through the banks' typical-only
+timing and power views are estimates.
 
 | Target | Requirement | Measured | State | Source |
 |---|---|---|---|---|
-| Sustained issue rate, 16 mid-frame lines | at least 95% | 95.37% | met (0.37 points of margin) | bench `workload` |
-| Issue rate, 16 lines at the top edge | reported | 99.91% | reported | bench `top_edge` |
+| Sustained issue rate, 16 mid-frame lines | at least 95% | 95.29% | met (small margin) | bench `workload` |
+| Issue rate, 16 lines at the top edge | reported | 99.90% | reported | bench `top_edge` |
+| Issue rate, steepest lines, 768 x 768 buffers | at least 95% | 61.14% | open: the fill of tall segments limits these lines too (listed miss) | bench `top_edge` |
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload` |
-| Core clock, lane, placed | 909 ps, slack within about -45 ps | -4.0 ps (TNS -23.8 ps) | met at placement | run `lane_05` |
-| Core clock, top, placed | 909 ps, slack within about -45 ps | -252.6 ps after repair, no route overflow | open: core reset gating of the ports and planner depth | run `top_03` |
-| Lane size | 28,000 cells | 64,872 cells at synthesis (59,724 without buffers), `FRAC_W` 16 | over the estimate | run `lane_05` |
-| Top size | 15,000 cells | 61,742 logic cells (70,272 with buffers) | over the estimate and the size bar | run `top_01` |
-| Lane utilization, routed | 52% | 49.7% at placement | open, not routed | run `lane_05` |
-| SLVT share | at most 28% of cells | lane 12.4% at synthesis, top 10.9% at placement | met so far, not routed | runs `lane_05`, `top_01` |
-| Clock skew and insertion delay | 100 ps and 600 ps | not measured | open | no clock tree yet |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | not measured | open | not routed |
-| Manufacturability rules | held on the routed top | applied by script at build time, not measured | open | not routed |
-| Sign-off | SIGNOFF PASS at every level | bench passes at both levels; mutants pass at the lane, 24 of 30 at the top (bar 26) | open | `signoff/pending` |
+| Full frame at 120 Hz | 94.3% over the frame | 83.3% port bound with 1,152-pixel buffers; 99.9% with 768 | open for buffers above 768 x 768 (spec 11.2) | `model/fetch_envelope.py` |
+| Core clock, lane, routed | 909 ps | -4.8 ps before the ECO rounds, +4.2 ps after them; hold +7.2 ps at FF | open | run `lane_06` |
+| Core clock, top | 909 ps | -135.0 ps after the tree (TNS -73 ns), placement -63.3 ps | open | runs `top_04`, `top_05` |
+| Lane size | 28,000 cells | 64,872 cells at synthesis, `FRAC_W` 16 | over the estimate | run `lane_05` |
+| Top size | 15,000 cells | 71,244 cells at synthesis with buffers | over the estimate and the size bar | run `top_05` |
+| Lane utilization, routed | 52% | 52.6% | met | run `lane_06` |
+| SLVT share | at most 28% of cells | lane 11.2% routed, top 11.3% placed | met | runs `lane_06`, `top_05` |
+| Clock skew, lane | 100 ps | 111.4 ps slow, 89.4 ps fast (83.6 ps among flops; the banks are early) | open | run `lane_06` |
+| Insertion delay, lane | 600 ps | 382.2 ps slow | met in the lane; the top is not routed | run `lane_06` |
+| Static IR drop, lane | 0.5% of the 3% | 1.18% VDD, 1.14% VSS (before the second ECO round) | open (local, at the tree's delay buffers) | run `lane_06` |
+| Clock trunks on M5 and above | held | 366.6 um of trunk wire on M2 to M4 in the lane | open | run `lane_06` |
+| Padding | one site each side | 0 of 7,996 padded cells without it (lane) | met in the lane | run `lane_06` |
+| M7 reserve on the top | a third free | all reserved tracks free at placement; not routed | open | run `top_05` |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops pass on the routed netlist; top: 9 chains pass at placement | met at the lane | `make scan-shift-lane` |
+| Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` |
+| Sign-off | SIGNOFF PASS at every level | lane: whole run recorded, SIGNOFF FAIL on the first ECO round's database; top: not run | open | `signoff/pending`, `runs/signoff.csv` |
 
 Both levels are well above the requirements' size estimates with their
-function complete; `FRAC_W` is at its smallest accepted value. Open sign-off
-items stand in `signoff/pending` with their figures.
+function complete; `FRAC_W` is at its smallest accepted value. Open items
+stand in `signoff/pending` with their figures.
 
 ## Repository
 
@@ -91,5 +103,11 @@ machine, most of it in the lane's detailed placement.
 | `make mutants` | the sign-off command's mutant check at both levels |
 | `make model` | the Murphi models and the reference-vector check (outside CI) |
 | `make lane-legal lane-repair` | the lane through legal placement and a setup repair |
+| `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global and detailed routing, and GDS |
+| `make lane-eco`, `make lane-eco2` | the two ECO rounds on the routed lane |
 | `make lane-abstract` | the lane's LEF and Liberty, one corner a session |
 | `make top-legal top-repair` | the top through legal placement and a setup repair |
+| `make top-cts top-grt top-route top-final` | the top's clock tree, routing and GDS |
+| `make own-checks-lane own-checks-top` | utilization, SLVT share, the three rules and flat timing with skew and insertion |
+| `make scan-shift reset-xcheck` | the scan shift simulation of every chain and the four-state reset simulation |
+| `make -k signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the checks above |
