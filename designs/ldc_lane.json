@@ -74,7 +74,9 @@
       "+test=apb_cal +seed=4",
       "+test=edges",
       "+test=model_cases +seed=5",
-      "+test=gated_reset"
+      "+test=gated_reset",
+      "+test=frame_sync +seed=6",
+      "+test=cdc_resets +seed=7"
     ],
     "instance": "dut.u_lane0"
   },

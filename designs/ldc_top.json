@@ -86,7 +86,9 @@
       "+test=apb_cal +seed=4",
       "+test=edges",
       "+test=model_cases +seed=5",
-      "+test=gated_reset"
+      "+test=gated_reset",
+      "+test=frame_sync +seed=6",
+      "+test=cdc_resets +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

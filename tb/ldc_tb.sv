@@ -198,13 +198,13 @@ module ldc_tb;
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
-  task automatic finish_run();
+  function automatic void finish_run();
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
     $finish;
-  endtask
+  endfunction
 
   longint cycle = 0;
   always @(posedge clk)
@@ -213,16 +213,41 @@ module ldc_tb;
   // ==========================================================================
   // Configuration history
   // ==========================================================================
+  // Every APB event that a frame start can depend on, in time order. A
+  // table write has two: its start, which opens the load, and its end.
+  typedef enum int {
+    EVENT_WRITE,
+    EVENT_CAL_START,
+    EVENT_CAL_MAYBE,
+    EVENT_CAL,
+    EVENT_COMMIT,
+    EVENT_APB_RESET
+  } event_kind_t;
+
+  typedef struct {
+    longint      cycle;
+    event_kind_t kind;
+    int          version;
+  } history_t;
+
   config_version versions [$];
+  history_t      history [$];
   bit            enable_written = 1'b0;
 
   logic [31:0] gaze_value [2][$];
   longint      gaze_cycle [2][$];
 
-  function automatic void record_write(int address, int unsigned data);
+  function automatic void add_event(longint at, event_kind_t kind, int version);
+    history.push_back('{at, kind, version});
+  endfunction
+
+  function automatic void record_write(int address, int unsigned data, longint started);
     config_version v;
     if (address == REG_CTRL) begin
       enable_written = data[0];
+      if (data[1]) begin
+        add_event(cycle, EVENT_COMMIT, versions.size() - 1);
+      end
       return;
     end
     if (address < REG_CAL && reg_field_mask(address) == 0)
@@ -236,6 +261,12 @@ module ldc_tb;
       v.cal[(address - REG_CAL) / 4] = data;
     v.cycle = cycle;
     versions.push_back(v);
+    if (address < REG_CAL) begin
+      add_event(cycle, EVENT_WRITE, versions.size() - 1);
+    end else begin
+      add_event(started, EVENT_CAL_START, versions.size() - 2);
+      add_event(cycle, EVENT_CAL, versions.size() - 1);
+    end
   endfunction
 
   // Register bank back at its reset values
@@ -246,7 +277,16 @@ module ldc_tb;
       v.regs[i] = reg_reset_value(4 * i) & reg_field_mask(4 * i);
     v.cycle = cycle;
     versions.push_back(v);
+    add_event(cycle, EVENT_APB_RESET, versions.size() - 1);
     enable_written = 1'b0;
+  endfunction
+
+  // Last version written before a cycle
+  function automatic int version_at(longint at);
+    for (int v = versions.size() - 1; v > 0; v--)
+      if (versions[v].cycle < at)
+        return v;
+    return 0;
   endfunction
 
   // ==========================================================================
@@ -256,10 +296,15 @@ module ldc_tb;
   int         line_now [2];
   int         pair_now [2];
   frame_model candidates [2][$];
+  frame_model chains [2][$];
+  bit         fit_forced [2];
+  bit         end_pending [2];
+  int         ready_run [2];
+  longint     take_floor [2];
   bit         resolved [2];
   bit         frame_broken [2];
-  int         version_low [2];
   int         gaze_low [2];
+  longint     beat_count;
   int         frames_done [2];
   int         frames_since_reset [2];
   longint     frame_first_cycle [2];
@@ -283,11 +328,36 @@ module ldc_tb;
   bit         axi_error_seen [2];
   longint     beat_cycle [2][$];
 
+  // One record per finished frame, for the runs' own checks
+  typedef struct {
+    int              snap_low;
+    int              snap_high;
+    int              fit_low;
+    int              fit_high;
+    bit              fitted;
+    bit              kept;
+    longint unsigned base;
+    longint          first_cycle;
+    int              other_line;
+  } frame_record_t;
+
+  frame_record_t frame_log [2][$];
+  int            other_line_at_start [2];
+
   bit         latency_bound_enable = 1'b0;
   longint     latency_bound = 1000;
 
   function automatic void scoreboard_reset();
     for (int e = 0; e < 2; e++) begin
+      // A frame cut by the reset, and frame starts not yet seen at the
+      // port, can have taken commits
+      if (!expect_sof[e] && candidates[e].size() > 0)
+        chains[e] = candidates[e];
+      for (int k = 0; k < 2; k++)
+        unseen_starts(e);
+      fit_forced[e]         = 1'b1;
+      end_pending[e]        = 1'b0;
+      take_floor[e]         = cycle;
       expect_sof[e]         = 1'b1;
       line_now[e]           = 0;
       pair_now[e]           = 0;
@@ -309,14 +379,6 @@ module ldc_tb;
     clamp_maybe    = 1'b0;
     miss_expected  = 1'b0;
     miss_maybe     = 1'b0;
-  endfunction
-
-  // Frame starts only from here on, with the core idle
-  function automatic void settle();
-    for (int e = 0; e < 2; e++) begin
-      version_low[e] = versions.size() - 1;
-      gaze_low[e]    = gaze_value[e].size() - 1;
-    end
   endfunction
 
   // ==========================================================================
@@ -387,19 +449,60 @@ module ldc_tb;
     end
   endfunction
 
-  function automatic void start_frame(int e);
-    frame_model m;
-    bit         seen;
-    logic [31:0] values [$];
-    int          indices [$];
-    candidates[e].delete();
-    resolved[e]     = 1'b0;
-    frame_broken[e] = 1'b0;
+  // ==========================================================================
+  // Frame starts
+  // ==========================================================================
+  // The bench cannot see a frame start's copy, only the frame's first beat.
+  // Each candidate of a frame is therefore one chain of starts: the one
+  // before it, a take at some cycle after that and before the first beat,
+  // and the gaze sample that its fit used. History events split the cycles
+  // into intervals of one outcome, so one take cycle per interval is tried.
+  longint     start_low = 0;
+  longint     take_list [$];
+  frame_model gathered [$];
 
-    // Distinct gaze samples that the frame can have used
-    for (int g = gaze_low[e]; g < gaze_value[e].size(); g++) begin
-      if (gaze_cycle[e][g] >= cycle)
-        break;
+  function automatic bit same_chain(frame_model a, frame_model b);
+    return a.take_cycle == b.take_cycle && a.snap_version == b.snap_version && a.load_open == b.load_open
+        && a.fit_version == b.fit_version && a.gaze == b.gaze && a.fitted == b.fitted;
+  endfunction
+
+  function automatic void add_candidate(frame_model m);
+    foreach (gathered[i])
+      if (same_chain(gathered[i], m))
+        return;
+    gathered.push_back(m);
+  endfunction
+
+  // Take cycles to try after a chain's last take, up to the present
+  function automatic void take_points(longint after);
+    longint low;
+    low = after > start_low ? after : start_low;
+    take_list.delete();
+    take_list.push_back(low);
+    foreach (history[i])
+      if (history[i].cycle >= low && history[i].cycle < cycle && history[i].cycle + 1 != take_list[$])
+        take_list.push_back(history[i].cycle + 1);
+  endfunction
+
+  // Distinct gaze samples that a fit after a take at cycle at can use: the
+  // last one accepted before it and every one since, up to the present
+  function automatic void gaze_after(int e, longint at, output logic [31:0] values [$], output int indices [$]);
+    int  low;
+    int  high;
+    int  middle;
+    bit  seen;
+    low  = gaze_low[e];
+    high = gaze_value[e].size() - 1;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      if (gaze_cycle[e][middle] < at)
+        low = middle;
+      else
+        high = middle - 1;
+    end
+    values.delete();
+    indices.delete();
+    for (int g = low; g < gaze_value[e].size() && gaze_cycle[e][g] < cycle && values.size() < 64; g++) begin
       seen = 1'b0;
       foreach (values[i])
         if (values[i] == gaze_value[e][g])
@@ -409,20 +512,122 @@ module ldc_tb;
         indices.push_back(g);
       end
     end
+  endfunction
 
-    for (int v = version_low[e]; v < versions.size(); v++) begin
-      if (versions[v].cycle >= cycle && v > version_low[e])
-        break;
-      foreach (values[i]) begin
-        m = new(versions[v], e, values[i]);
-        m.version    = v;
-        m.gaze_index = indices[i];
-        seen = 1'b0;
-        foreach (candidates[e][j])
-          if (candidates[e][j].same(m))
-            seen = 1'b1;
-        if (!seen)
-          candidates[e].push_back(m);
+  // One more take at cycle at. With fit set the take may run the fitter,
+  // on any gaze value listed; otherwise the fit is left as it was.
+  function automatic void advance(frame_model last, longint at, int e, bit forced, bit fit);
+    logic [31:0] values [$];
+    int          indices [$];
+    bit          taken;
+    int          snap;
+    int          open;
+    int          table_versions [$];
+    bit          may_fit;
+    bit          may_keep;
+    frame_model  m;
+    taken = 1'b0;
+    snap  = last.snap_version;
+    open  = last.load_open;
+    foreach (history[i]) begin
+      if (history[i].cycle < last.take_cycle || history[i].cycle >= at)
+        continue;
+      case (history[i].kind)
+        EVENT_APB_RESET: begin
+          snap  = history[i].version;
+          taken = 1'b0;
+          open  = 0;
+        end
+        EVENT_COMMIT:    taken = 1'b1;
+        EVENT_CAL_START: open = 1;
+        EVENT_CAL_MAYBE: if (open == 0) open = 2;
+        default: ;
+      endcase
+    end
+    if (taken)
+      snap = version_at(at);
+
+    // Table that a fit reads: the one at the take, or one more write that
+    // had started and still waited for the core
+    table_versions.push_back(version_at(at));
+    foreach (history[i])
+      if (history[i].kind == EVENT_CAL_START && history[i].cycle < at && i + 1 < history.size()
+          && history[i + 1].cycle >= at && history[i + 1].version != table_versions[0])
+        table_versions.push_back(history[i + 1].version);
+
+    may_fit  = fit && (forced || taken || open != 1);
+    may_keep = !fit || (!forced && !taken && open != 0);
+    if (may_keep) begin
+      m = new(versions[snap], versions[last.fit_version], e, last.gaze);
+      m.gaze_index   = last.gaze_index;
+      m.take_cycle   = at;
+      m.snap_version = snap;
+      m.fit_version  = last.fit_version;
+      m.load_open    = taken ? 0 : open;
+      m.fitted       = 1'b0;
+      add_candidate(m);
+    end
+    if (may_fit) begin
+      gaze_after(e, at, values, indices);
+      foreach (table_versions[t]) begin
+        foreach (values[g]) begin
+          m = new(versions[snap], versions[table_versions[t]], e, values[g]);
+          m.gaze_index   = indices[g];
+          m.take_cycle   = at;
+          m.snap_version = snap;
+          m.fit_version  = table_versions[t];
+          m.load_open    = taken ? 0 : open;
+          m.fitted       = 1'b1;
+          add_candidate(m);
+        end
+      end
+    end
+  endfunction
+
+  // Starts that a core reset cut before their first beat
+  function automatic void unseen_starts(int e);
+    gathered.delete();
+    foreach (chains[e][i]) begin
+      add_candidate(chains[e][i]);
+      take_points(chains[e][i].take_cycle > take_floor[e] ? chains[e][i].take_cycle : take_floor[e]);
+      foreach (take_list[p])
+        advance(chains[e][i], take_list[p], e, 1'b0, 1'b0);
+    end
+    chains[e] = gathered;
+  endfunction
+
+  function automatic void start_frame(int e);
+    frame_model  m;
+    candidates[e].delete();
+    resolved[e]     = 1'b0;
+    frame_broken[e] = 1'b0;
+
+    gathered.delete();
+    foreach (chains[e][i]) begin
+      take_points(chains[e][i].take_cycle > take_floor[e] ? chains[e][i].take_cycle : take_floor[e]);
+      foreach (take_list[p])
+        advance(chains[e][i], take_list[p], e, fit_forced[e], 1'b1);
+    end
+    candidates[e] = gathered;
+    fit_forced[e] = 1'b0;
+
+    // The next frame starts after every lane has shown this frame's first
+    // sample at its output, which is at most a few cycles before this beat
+    // when the port has been ready throughout
+    take_floor[e] = ready_run[e] >= 64 ? cycle - 16 : 0;
+    if (candidates[e].size() > 20000) begin
+      fail($sformatf("eye %0d: %0d candidate configurations, too many to check", e, candidates[e].size()));
+      finish_run();
+    end
+
+    // Candidates of one output share the first of them for checking
+    foreach (candidates[e][i]) begin
+      m = candidates[e][i];
+      for (int j = 0; j < i; j++) begin
+        if (candidates[e][j].rep == candidates[e][j] && candidates[e][j].same(m)) begin
+          m.rep = candidates[e][j];
+          break;
+        end
       end
     end
     if (candidates[e].size() > candidates_max)
@@ -431,21 +636,49 @@ module ldc_tb;
       fail($sformatf("eye %0d: frame starts with no configuration written", e));
   endfunction
 
+  // Table load and COMMIT as a chain's last take and the writes since left them
+  function automatic int load_after(frame_model last, output bit pending);
+    int open;
+    open    = last.load_open;
+    pending = 1'b0;
+    foreach (history[i]) begin
+      if (history[i].cycle < last.take_cycle)
+        continue;
+      case (history[i].kind)
+        EVENT_APB_RESET: begin
+          open    = 0;
+          pending = 1'b0;
+        end
+        EVENT_COMMIT:    pending = 1'b1;
+        EVENT_CAL_START: open = 1;
+        EVENT_CAL_MAYBE: if (open == 0) open = 2;
+        default: ;
+      endcase
+    end
+    return open;
+  endfunction
+
+  function automatic bit one_output(int e);
+    foreach (candidates[e][i])
+      if (candidates[e][i].rep != candidates[e][0].rep)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void finish_frame(int e);
-    frame_model m;
+    frame_model    m;
+    string         fit_note;
+    frame_record_t record;
     if (!resolved[e]) begin
       ambiguous_frames++;
       resolve(e);
     end
-    m = candidates[e][0];
-    version_low[e] = m.version;
-    gaze_low[e]    = m.gaze_index;
-    foreach (candidates[e][i]) begin
-      if (candidates[e][i].version < version_low[e])
-        version_low[e] = candidates[e][i].version;
+    m = candidates[e][0].rep;
+    chains[e]   = candidates[e];
+    gaze_low[e] = m.gaze_index;
+    foreach (candidates[e][i])
       if (candidates[e][i].gaze_index < gaze_low[e])
         gaze_low[e] = candidates[e][i].gaze_index;
-    end
     clamp_expected |= m.clamp_seen;
     miss_expected  |= m.miss_seen;
     clamp_maybe    |= m.unsure_seen;
@@ -457,9 +690,51 @@ module ldc_tb;
     frames_since_reset[e]++;
     frame_last_cycle[e] = cycle;
     expect_sof[e] = 1'b1;
-    $display("eye %0d frame %0d done at cycle %0d: %0dx%0d, gaze %08x, version %0d, taps outside %0d, clamped %0d, missed %0d, unsure samples %0d",
-             e, frames_done[e], cycle, m.out_w, m.out_h, m.gaze, m.version,
+
+    record.snap_low    = m.snap_version;
+    record.snap_high   = m.snap_version;
+    record.fit_low     = m.fit_version;
+    record.fit_high    = m.fit_version;
+    record.fitted      = 1'b1;
+    record.kept        = 1'b1;
+    record.base        = m.base;
+    record.first_cycle = frame_first_cycle[e];
+    record.other_line  = other_line_at_start[e];
+    foreach (candidates[e][i]) begin
+      if (candidates[e][i].snap_version < record.snap_low)  record.snap_low  = candidates[e][i].snap_version;
+      if (candidates[e][i].snap_version > record.snap_high) record.snap_high = candidates[e][i].snap_version;
+      if (candidates[e][i].fit_version < record.fit_low)    record.fit_low   = candidates[e][i].fit_version;
+      if (candidates[e][i].fit_version > record.fit_high)   record.fit_high  = candidates[e][i].fit_version;
+      record.fitted &= candidates[e][i].fitted;
+      record.kept   &= !candidates[e][i].fitted;
+    end
+    frame_log[e].push_back(record);
+    fit_note = m.fitted ? "" : " kept";
+    $display("eye %0d frame %0d done at cycle %0d: %0dx%0d, base %010x, gaze %08x, registers v%0d, table v%0d%s, chains %0d, taps outside %0d, clamped %0d, missed %0d, unsure samples %0d",
+             e, frames_done[e], cycle, m.out_w, m.out_h, m.base, m.gaze, m.snap_version, m.fit_version,
+             fit_note, candidates[e].size(),
              m.taps_outside, m.taps_clamped, m.taps_missed, m.unsure_samples);
+  endfunction
+
+  // Candidates whose frame has the given number of lines, or more
+  function automatic void keep_lines(int e, int lines, bit more);
+    frame_model keep [$];
+    foreach (candidates[e][i])
+      if (more ? candidates[e][i].out_h > lines : candidates[e][i].out_h == lines)
+        keep.push_back(candidates[e][i]);
+    if (keep.size() == 0)
+      fail($sformatf("eye %0d: frame %s after %0d lines, which no configuration gives", e, more ? "goes on" : "ends", lines));
+    else
+      candidates[e] = keep;
+  endfunction
+
+  // A frame whose candidates differ in height ends where the next beat or
+  // the stream's end shows it
+  function automatic void end_frame(int e, bit more);
+    end_pending[e] = 1'b0;
+    keep_lines(e, line_now[e], more);
+    if (!more)
+      finish_frame(e);
   endfunction
 
   function automatic void check_beat(int e, logic [59:0] data, logic sof, logic eol);
@@ -467,6 +742,9 @@ module ldc_tb;
     frame_model m;
     string      why;
     string      first_why;
+    int         ending;
+    if (end_pending[e])
+      end_frame(e, !sof);
     if (expect_sof[e]) begin
       if (!sof)
         fail($sformatf("eye %0d: first beat of a frame without sof", e));
@@ -474,6 +752,7 @@ module ldc_tb;
       line_now[e]     = 0;
       pair_now[e]     = 0;
       frame_first_cycle[e] = cycle;
+      other_line_at_start[e] = expect_sof[1 - e] ? -1 : line_now[1 - e];
       start_frame(e);
       if (candidates[e].size() == 0)
         return;
@@ -483,12 +762,30 @@ module ldc_tb;
     last_beat_cycle[e] = cycle;
     samples_checked += 6;
 
+    // Candidates whose lines are this wide
+    foreach (candidates[e][i])
+      if (pair_now[e] < candidates[e][i].out_w / 2 && eol == (pair_now[e] == candidates[e][i].out_w / 2 - 1))
+        keep.push_back(candidates[e][i]);
+    if (keep.size() == 0) begin
+      fail($sformatf("eye %0d line %0d pair %0d: eol %0d", e, line_now[e], pair_now[e], eol));
+      return;
+    end
+    candidates[e] = keep;
+    keep.delete();
+
     first_why = "";
+    beat_count++;
     foreach (candidates[e][i]) begin
-      if (beat_matches(candidates[e][i], line_now[e], pair_now[e], data, why))
+      m = candidates[e][i].rep;
+      if (m.beat_stamp != beat_count) begin
+        m.beat_stamp = beat_count;
+        m.beat_ok    = beat_matches(m, line_now[e], pair_now[e], data, why);
+        m.beat_why   = why;
+      end
+      if (m.beat_ok)
         keep.push_back(candidates[e][i]);
       else if (first_why == "")
-        first_why = why;
+        first_why = m.beat_why;
     end
     if (keep.size() == 0) begin
       fail($sformatf("frame %0d %s", frames_done[e], first_why));
@@ -496,24 +793,38 @@ module ldc_tb;
       keep.push_back(candidates[e][0]);
     end
     candidates[e] = keep;
-    if (!resolved[e] && candidates[e].size() == 1)
+    if (!resolved[e] && one_output(e))
       resolve(e);
 
-    m = candidates[e][0];
-    if (eol != (pair_now[e] == m.out_w / 2 - 1))
-      fail($sformatf("eye %0d line %0d pair %0d: eol %0d", e, line_now[e], pair_now[e], eol));
     pair_now[e]++;
-    if (pair_now[e] == m.out_w / 2) begin
+    if (eol) begin
       pair_now[e] = 0;
       line_now[e]++;
-      if (line_now[e] == m.out_h)
+      ending = 0;
+      foreach (candidates[e][i])
+        if (candidates[e][i].out_h == line_now[e])
+          ending++;
+      if (ending == candidates[e].size())
         finish_frame(e);
+      else if (ending > 0)
+        end_pending[e] = 1'b1;
     end
   endfunction
 
   // ==========================================================================
   // Port monitors
   // ==========================================================================
+  // Bursts counted in two address windows
+  longint unsigned watch_low [2]   = '{0, 0};
+  longint unsigned watch_high [2]  = '{0, 0};
+  int              watch_count [2] = '{0, 0};
+
+  function automatic void watch(int w, longint unsigned base, longint unsigned size);
+    watch_low[w]   = base;
+    watch_high[w]  = base + size;
+    watch_count[w] = 0;
+  endfunction
+
   int          rst_high_cycles = 0;
   bit          ar_hold = 1'b0;
   logic [48:0] ar_held;
@@ -545,6 +856,9 @@ module ldc_tb;
 
       // Pixel streams
       for (int e = 0; e < 2; e++) begin
+        ready_run[e] = ready[e] ? ready_run[e] + 1 : 0;
+        if (end_pending[e] && !valid[e] && cycle - last_beat_cycle[e] > 2000)
+          end_frame(e, 1'b0);
         if (hold_valid[e] && (!valid[e] || beat[e] != hold_beat[e]))
           fail($sformatf("eye %0d: beat changed while pixE_ready was low", e));
         hold_valid[e] = valid[e] && !ready[e];
@@ -576,8 +890,12 @@ module ldc_tb;
         fail("AR request changed before it was accepted");
       ar_hold = m_axi_arvalid && !m_axi_arready;
       ar_held = {m_axi_arid, m_axi_araddr, m_axi_arlen};
-      if (m_axi_arvalid && m_axi_arready)
+      if (m_axi_arvalid && m_axi_arready) begin
         bursts_seen[m_axi_arid].push_back('{longint'(m_axi_araddr), int'(m_axi_arlen) + 1});
+        for (int w = 0; w < 2; w++)
+          if (longint'(m_axi_araddr) >= watch_low[w] && longint'(m_axi_araddr) < watch_high[w])
+            watch_count[w]++;
+      end
 
       // AXI beats
       if (m_axi_rvalid && m_axi_rready) begin
@@ -632,11 +950,15 @@ module ldc_tb;
     logic [31:0] rdata;
     bit done;
     int waits;
+    longint started;
+    started = cycle;
     u_apb.access(1'b1, address[11:0], data, rdata, error, done, waits);
     if (!done)
       fail($sformatf("APB write to %03x abandoned", address));
     else if (!error)
-      record_write(address, data);
+      record_write(address, data, started);
+    else if (address >= REG_CAL)
+      add_event(started, EVENT_CAL_MAYBE, versions.size() - 1);
   endtask
 
   task automatic apb_read(int address, output int unsigned data, output bit error);
@@ -673,8 +995,9 @@ module ldc_tb;
       want = versions[$].cal[(address - REG_CAL) / 4];
       care = 32'hFFFF_FFFF;
     end else if (address == REG_CTRL) begin
+      // COMMIT reads 1 until a frame start that the bench cannot time
       want = {31'h0, enable_written};
-      care = 32'hFFFF_FFFF;
+      care = ~CTRL_COMMIT;
     end else if (reg_field_mask(address) != 0) begin
       want = versions[$].regs[address / 4];
       care = ~reg_free_mask(address);
@@ -837,6 +1160,51 @@ module ldc_tb;
     end
   endfunction
 
+  // CX and CY from weights of 2**27 to 2**29 with mixed signs, whose sum
+  // for the given gazes is the base table's value, so that each running sum
+  // in the fitter crosses zero and carries through the whole accumulator
+  function automatic void cal_wide(input int base [CAL_WORDS], input logic [31:0] gaze0, input logic [31:0] gaze1,
+                                   output int cal [CAL_WORDS]);
+    logic [31:0] gaze;
+    longint      gx;
+    longint      gy;
+    longint      t [6];
+    longint      want;
+    longint      sum;
+    longint      weight;
+    int          n;
+    cal = base;
+    for (int e = 0; e < 2; e++) begin
+      gaze = e == 0 ? gaze0 : gaze1;
+      gx   = longint'($signed(gaze[15:0]));
+      gy   = longint'($signed(gaze[31:16]));
+      t[0] = 32768;
+      t[1] = gx;
+      t[2] = gy;
+      t[3] = rs(gx * gx, 15);
+      t[4] = rs(gx * gy, 15);
+      t[5] = rs(gy * gy, 15);
+      for (int c = 0; c < 3; c++) begin
+        for (int i = 0; i < 2; i++) begin
+          n    = ((3 * e + c) * 7 + i) * 6;
+          want = 0;
+          for (int k = 0; k < 6; k++)
+            want += longint'(base[n + k]) * t[k];
+          want = rs(want, 15);
+          sum  = 0;
+          for (int k = 1; k < 6; k++) begin
+            weight = (longint'(1) << 27) + longint'($urandom % (3 << 27));
+            if ($urandom % 2 == 1)
+              weight = -weight;
+            cal[n + k] = int'(weight);
+            sum += weight * t[k];
+          end
+          cal[n] = int'(want - floor_div(sum, 32768));
+        end
+      end
+    end
+  endfunction
+
   // Gaze streams that offer a new sample every cycle from sixteen values
   task automatic stream_gaze();
     for (int i = 0; i < 16; i++) begin
@@ -872,9 +1240,21 @@ module ldc_tb;
     clocks(20);
   endtask
 
+  // The core is idle, so no frame starts before this cycle, and its first
+  // fit takes the latest gaze sample or a later one
+  function automatic void settle();
+    start_low = cycle;
+    for (int e = 0; e < 2; e++)
+      gaze_low[e] = gaze_value[e].size() - 1;
+  endfunction
+
   task automatic start();
     settle();
-    reg_write(REG_CTRL, 1);
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+  endtask
+
+  task automatic commit();
+    reg_write(REG_CTRL, enable_written ? CTRL_ENABLE | CTRL_COMMIT : CTRL_COMMIT);
   endtask
 
   task automatic wait_frames(int n);
@@ -895,11 +1275,14 @@ module ldc_tb;
     longint quiet;
     reg_write(REG_CTRL, 0);
     forever begin
-      clocks(500);
+      clocks(250);
       quiet = cycle - (last_beat_cycle[0] > last_beat_cycle[1] ? last_beat_cycle[0] : last_beat_cycle[1]);
-      if (quiet > 3000)
+      if (quiet > 2000)
         break;
     end
+    for (int e = 0; e < 2; e++)
+      if (end_pending[e])
+        end_frame(e, 1'b0);
     if (!expect_sof[0] || !expect_sof[1])
       fail($sformatf("stream stopped inside a frame, at line %0d/%0d", line_now[0], line_now[1]));
     for (int i = 0; i < 40; i++) begin
@@ -916,6 +1299,13 @@ module ldc_tb;
   task automatic final_check();
     int unsigned status;
     int unsigned count;
+    int unsigned ctrl;
+    int          open_now;
+    int          open_first;
+    bit          pending_now;
+    bit          pending_first;
+    bit          open_known;
+    bit          pending_known;
     pclocks(20);
     reg_read(REG_STATUS, status);
     $display("STATUS %03x, frames %0d/%0d, samples checked %0d, unsure %0d, bursts %0d (split %0d), candidates at most %0d, ambiguous frames %0d",
@@ -935,6 +1325,26 @@ module ldc_tb;
       fail("STATUS tag mismatch set");
     if (status[8] || status[9])
       fail($sformatf("STATUS core in reset %0d, busy %0d at the end", status[8], status[9]));
+
+    // Load and COMMIT, where every chain agrees on them
+    reg_read(REG_CTRL, ctrl);
+    open_known    = 1'b1;
+    pending_known = 1'b1;
+    foreach (chains[0][i]) begin
+      open_now = load_after(chains[0][i], pending_now);
+      if (i == 0) begin
+        open_first    = open_now;
+        pending_first = pending_now;
+      end
+      if (open_now != open_first || open_now == 2)
+        open_known = 1'b0;
+      if (pending_now != pending_first)
+        pending_known = 1'b0;
+    end
+    if (open_known && status[10] != open_first[0])
+      fail($sformatf("STATUS table load open %0d, expected %0d", status[10], open_first));
+    if (pending_known && ctrl[1] != pending_first)
+      fail($sformatf("CTRL.COMMIT %0d at the end, expected %0d", ctrl[1], pending_first));
     reg_read(REG_FRAME_COUNT, count);
     if (count != frames_since_reset[0] || count != frames_since_reset[1])
       fail($sformatf("FRAME_COUNT %0d, frames seen %0d and %0d", count, frames_since_reset[0], frames_since_reset[1]));
@@ -954,37 +1364,131 @@ module ldc_tb;
   // ==========================================================================
   // Sustained workload: with CY lowered by cy_shift (Q12.4) the frame's lines
   // 0 to 15 are the geometric lines cy_shift / 16 onwards
-  task automatic run_workload(int cy_shift, string figure);
-    int     cal [CAL_WORDS];
+  // Rows of the fetched segments of a frame's lines, as a histogram
+  function automatic void segment_rows(frame_model m, string what);
+    int    count [SLOT_ROWS + 1];
+    int    total;
+    string text;
+    foreach (count[i])
+      count[i] = 0;
+    total = 0;
+    for (int y = 0; y < m.out_h; y++) begin
+      m.plan(y);
+      foreach (m.close_order[i]) begin
+        int s;
+        s = m.close_order[i];
+        if (m.seg_lo[s] <= m.seg_hi[s]) begin
+          count[m.seg_hi[s] - m.seg_lo[s] + 1]++;
+          total++;
+        end
+      end
+    end
+    text = "";
+    for (int r = 1; r <= SLOT_ROWS; r++)
+      if (count[r] > 0)
+        text = {text, $sformatf(" %0d x %0d rows", count[r], r)};
+    $display("%s: %0d segments in %0d lines:%s", what, total, m.out_h, text);
+  endfunction
+
+  // One frame of 16 lines of 2,400 pixels, both eyes, with its issue rate
+  // measured at the pixel ports
+  bit powered = 1'b0;
+
+  task automatic run_workload(geometry_t g, int cal [CAL_WORDS], string figure, real floor_pct);
     int unsigned latency;
     longint first;
     longint last;
     real    percent;
-    power_on();
-    configure(geometry_nominal(16));
-    nominal_cal(cal, cy_shift);
+    if (!powered)
+      power_on();
+    powered = 1'b1;
+    configure(g);
     load_cal(cal);
     latency_bound_enable = 1'b1;
     start();
     wait (!expect_sof[0] && !expect_sof[1]);
     reg_write(REG_CTRL, 0);
     wait_frames(1);
+    segment_rows(chains[0][0], $sformatf("eye 0 %s", figure));
     drain();
     final_check();
     first   = frame_first_cycle[0] < frame_first_cycle[1] ? frame_first_cycle[0] : frame_first_cycle[1];
     last    = frame_last_cycle[0] > frame_last_cycle[1] ? frame_last_cycle[0] : frame_last_cycle[1];
     // A lane spends three cycles on each beat, the last beat's included
-    percent = 100.0 * real'(16 * 1200 * 3) / real'(last - first + 3);
+    percent = 100.0 * real'(g.out_h * (g.out_w / 2) * 3) / real'(last - first + 3);
     $display("FIGURE %s %0.2f", figure, percent);
+    if (percent < floor_pct)
+      fail($sformatf("%s %0.2f%%, below %0.1f%%", figure, percent, floor_pct));
     reg_read(REG_LAT_MAX, latency);
     if (figure == "lane_issue_pct") begin
       $display("FIGURE max_latency_cycles %0d", latency & 8'hFF);
       $display("latency bound seen at the ports: %0d cycles", latency_bound);
       if ((latency & 8'hFF) == 0 || (latency & 8'hFF) > latency_bound)
         fail($sformatf("LAT_MAX %0d outside 1 to %0d", latency & 8'hFF, latency_bound));
+      if ((latency & 8'hFF) > 28)
+        fail($sformatf("LAT_MAX %0d above the limit of 28 cycles", latency & 8'hFF));
     end
   endtask
 
+  // Map depends on y only through 16 y - CY, so a 16-line frame with CY
+  // lowered by 16 L gives lines L to L + 15
+  task automatic run_nominal(int line, string figure, real floor_pct);
+    int cal [CAL_WORDS];
+    nominal_cal(cal, line * 16);
+    run_workload(geometry_nominal(16), cal, figure, floor_pct);
+  endtask
+
+  // Lines 2,280 to 2,295 from 768 x 768 buffers. CY cannot be lowered below
+  // a frame's first line, so the frame runs their mirror image instead:
+  // lines 104 to 119 with P1 negated and the source center on the buffer's
+  // middle row map to the same columns and mirrored rows. Only rounding at
+  // the buffer's edges differs, which the plans compared below bound.
+  task automatic run_steep();
+    int        cal [CAL_WORDS];
+    geometry_t g;
+    frame_model real_lines;
+    frame_model mirrored;
+    config_version v;
+    int        rows_real;
+    int        rows_mirrored;
+    g = geometry_nominal(16);
+    g.src_w  = 768;
+    g.src_h  = 768;
+    g.stride = 768 * 4;
+    g.scale  = (890 * 768 * 256) / 1152;
+    g.src_cx = 383 * 256 + 128;
+    g.src_cy = 383 * 256 + 128;
+    nominal_cal(cal, 104 * 16);
+    for (int n = 0; n < CAL_WORDS; n += 42)
+      cal[n + 30] = -cal[n + 30];
+
+    // Fetched rows of the true lines against the mirrored frame's
+    v = versions[0].copy();
+    v.regs[REG_SRC_SIZE / 4] = (768 << 16) | 768;
+    v.regs[REG_STRIDE / 4]   = g.stride;
+    v.regs[REG_SCALE / 4]    = g.scale;
+    v.regs[REG_SRC_CX / 4]   = g.src_cx;
+    v.regs[REG_SRC_CY / 4]   = g.src_cy;
+    nominal_cal(v.cal, 0);
+    real_lines = new(v, v, 0, 32'h0);
+    v.regs[REG_OUT_SIZE / 4] = (16 << 16) | 2400;
+    v.cal = cal;
+    mirrored = new(v, v, 0, 32'h0);
+    rows_real     = 0;
+    rows_mirrored = 0;
+    for (int k = 0; k < 16; k++) begin
+      real_lines.plan(2280 + k);
+      foreach (real_lines.close_order[i])
+        rows_real += real_lines.seg_hi[real_lines.close_order[i]] - real_lines.seg_lo[real_lines.close_order[i]] + 1;
+      mirrored.plan(15 - k);
+      foreach (mirrored.close_order[i])
+        rows_mirrored += mirrored.seg_hi[mirrored.close_order[i]] - mirrored.seg_lo[mirrored.close_order[i]] + 1;
+    end
+    $display("segment rows fetched: %0d for lines 2280 to 2295, %0d for the mirrored frame", rows_real, rows_mirrored);
+    if (200 * (rows_real > rows_mirrored ? rows_real - rows_mirrored : rows_mirrored - rows_real) > rows_real)
+      fail("the mirrored frame fetches more than 0.5% more or fewer rows than lines 2280 to 2295");
+    run_workload(g, cal, "steep_issue_pct", 95.0);
+  endtask
 
   task automatic bring_up(geometry_t g);
     int cal [CAL_WORDS];
@@ -1076,13 +1580,14 @@ module ldc_tb;
         rst_n = 1'b1;
       end
     join
-    if (error ? data != 0 : data != versions[$].cal[7])
+    if (!error || data != 0)
       fail($sformatf("table read across a core reset: pslverr %0d, data %08x", error, data));
     wait_core_ready();
     cal_write(7, versions[$].cal[7] + 1);
     reg_check(REG_CAL + 4 * 7);
     cal_write(7, versions[$].cal[7] - 1);
     reg_check(REG_CAL + 4 * 7);
+    commit();
     wait_frames(2);
     drain();
     final_check();
@@ -1137,6 +1642,149 @@ module ldc_tb;
     drain();
     if (frames_done[0] > frames + 1)
       fail($sformatf("%0d frames ran after presetn", frames_done[0] - frames));
+    configure(g);
+    start();
+    wait_frames(2);
+    drain();
+
+    final_check();
+  endtask
+
+  // Resets against the crossings: presetn swept over a configuration copy
+  // and over a table write, and short rst_n pulses over table accesses
+  task automatic run_cdc_resets();
+    int unsigned data;
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    int          waits;
+    int unsigned old_value;
+    geometry_t   g;
+    int          ran;
+    int          committed;
+    int          started [2];
+    longint      written;
+    real         offset;
+    string       kind;
+    string       note;
+    g = geometry_medium();
+    bring_up(g);
+
+    // presetn from before the take to after the core's copy of a frame
+    // start from idle: the frame runs on the whole committed snapshot or
+    // does not start
+    g.out_w = 48;
+    g.out_h = 2;
+    ran     = 0;
+    for (int trial = 0; trial < 9; trial++) begin
+      configure(g);
+      committed = versions.size() - 1;
+      started   = frames_done;
+      settle();
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+      written = cycle;
+      #(29.0 + 2.0 * trial);
+      presetn = 1'b0;
+      record_apb_reset();
+      pclocks(3);
+      #(3.3);
+      presetn = 1'b1;
+      clocks(1000);
+      while (!expect_sof[0] || !expect_sof[1] || end_pending[0] || end_pending[1] || frames_done[0] != frames_done[1])
+        clocks(100);
+      if (frames_done[0] == started[0]) begin
+        $display("presetn %0d ns after the commit: no frame", 30 + 2 * trial);
+      end else begin
+        ran++;
+        $display("presetn %0d ns after the commit: frame on v%0d, first beat %0d cycles after the commit",
+                 30 + 2 * trial, frame_log[0][started[0]].snap_low, frame_log[0][started[0]].first_cycle - written);
+        if (frames_done[0] != started[0] + 1)
+          fail($sformatf("%0d frames ran after presetn", frames_done[0] - started[0]));
+        for (int e = 0; e < 2; e++)
+          expect_snap(e, started[e], committed, committed, "copy cut by presetn");
+      end
+    end
+    if (ran == 0 || ran == 9)
+      fail($sformatf("the presetn sweep gave %0d frames in 9 trials, so it missed the copy", ran));
+
+    // presetn swept over a table write: the word is written whole or not
+    ran = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      old_value = versions[$].cal[20 + trial];
+      fork
+        u_apb.access(1'b1, 12'(REG_CAL + 4 * (20 + trial)), old_value ^ 32'h5A5A_A5A5, rdata, error, done, waits);
+        begin
+          pclocks(1);
+          #(0.5 + 4.1 * trial);
+          presetn = 1'b0;
+          record_apb_reset();
+        end
+      join
+      pclocks(3);
+      #(3.3);
+      presetn = 1'b1;
+      reg_read(REG_CAL + 4 * (20 + trial), data);
+      if (data != old_value && data != (old_value ^ 32'h5A5A_A5A5))
+        fail($sformatf("table word %0d reads %08x after a write cut by presetn, neither %08x nor %08x",
+                       20 + trial, data, old_value, old_value ^ 32'h5A5A_A5A5));
+      if (data != old_value)
+        ran++;
+      cal_write(20 + trial, old_value);
+    end
+    $display("table writes cut by presetn: %0d of 10 written", ran);
+    if (ran == 0 || ran == 10)
+      fail("the presetn sweep over a table write never split its outcomes");
+
+    // rst_n pulses of five cycles between two pclk edges, over table
+    // accesses served at once by the idle core. A write rewrites the word's
+    // value, since it may or may not take effect.
+    for (int k = 0; k < 12; k++) begin
+      realtime pulse_at;
+      realtime ended_at;
+      longint  started_at;
+      offset = 0.4 + 2.3 * (k % 3);
+      started_at = cycle;
+      fork
+        begin
+          u_apb.access(k % 2 == 1, 12'(REG_CAL + 4 * 8), versions[$].cal[8], rdata, error, done, waits);
+          ended_at = $realtime;
+        end
+        begin
+          pclocks(1 + k / 3);
+          #(offset);
+          pulse_at = $realtime;
+          rst_n = 1'b0;
+          clocks(5);
+          #(0.2);
+          rst_n = 1'b1;
+        end
+      join
+      if (k % 2 == 1 && done && !error)
+        record_write(REG_CAL + 4 * 8, versions[$].cal[8], started_at);
+      else if (k % 2 == 1)
+        add_event(started_at, EVENT_CAL_MAYBE, versions.size() - 1);
+      kind = k % 2 == 0 ? "read" : "write";
+      note = ended_at < pulse_at ? ", ended before the pulse" : "";
+      $display("rst_n pulse %0.1f ns after pclk edge %0d of a table %s: pslverr %0d, data %08x, %0d wait cycles%s",
+               offset, 1 + k / 3, kind, error, k % 2 == 0 ? rdata : 0, waits, note);
+      note = k % 2 == 0 && rdata != versions[$].cal[8] ? $sformatf(", data %08x instead of %08x", rdata, versions[$].cal[8]) : "";
+      if (!done)
+        fail("table access across a core reset pulse abandoned");
+      else if (ended_at < pulse_at)
+        ;
+      else if (!error)
+        fail($sformatf("table %s across a core reset pulse %0.1f ns after pclk edge %0d ended without pslverr%s",
+                       kind, offset, 1 + k / 3, note));
+      else if (k % 2 == 0 && rdata != 0)
+        fail($sformatf("table read across a core reset pulse returned %08x with pslverr", rdata));
+      wait_core_ready();
+      reg_check(REG_CAL + 4 * 8);
+    end
+
+    // Table and frames afterwards
+    cal_write(8, versions[$].cal[8] + 16);
+    reg_check(REG_CAL + 4 * 8);
+    g = geometry_medium();
     configure(g);
     start();
     wait_frames(2);
@@ -1199,6 +1847,8 @@ module ldc_tb;
         reg_write(REG_SRC_CX, versions[$].regs[REG_SRC_CX / 4] + 64);
       else
         reg_write(REG_SCALE, versions[$].regs[REG_SCALE / 4] - 512);
+      clocks(int'($urandom % 400));
+      commit();
       wait_frames(1);
     end
     drain();
@@ -1210,6 +1860,7 @@ module ldc_tb;
     int cal [CAL_WORDS];
     geometry_t g;
     logic [31:0] gaze [4];
+    int          fraction [4];
     g = geometry_medium();
     g.scale  = 400 * 256;
     g.src_cx = 227 * 256;
@@ -1222,11 +1873,16 @@ module ldc_tb;
     gaze[1] = 32'hE000_E000;
     gaze[2] = 32'h2000_1800;
     gaze[3] = 32'hF000_3000;
+    fraction = '{'hA5, 'h5A, 'h36, 'hC9};
+
+    // Each frame's SCALE has other fraction bits, so that the low Booth
+    // digits of the source multiplies take every value at large YD
     for (int i = 0; i < 4; i++) begin
       fork
         u_gaze0.send(gaze[i]);
         u_gaze1.send(gaze[i] ^ 32'h0800_0800);
       join
+      reg_write(REG_SCALE, g.scale + fraction[i]);
       start();
       wait_frames(1);
       drain();
@@ -1303,6 +1959,156 @@ module ldc_tb;
   endtask
 
   // Resets with the bus and the core idle, so no clock gate opens for traffic
+  // Registers of a finished frame within versions low to high
+  function automatic void expect_snap(int e, int index, int low, int high, string what);
+    frame_record_t r;
+    if (index >= frame_log[e].size()) begin
+      fail($sformatf("eye %0d frame %0d (%s) never finished", e, index + 1, what));
+      return;
+    end
+    r = frame_log[e][index];
+    if (r.snap_low < low || r.snap_high > high)
+      fail($sformatf("eye %0d frame %0d (%s): registers of v%0d to v%0d, expected v%0d to v%0d",
+                     e, index + 1, what, r.snap_low, r.snap_high, low, high));
+  endfunction
+
+  // Commit rules: a 40-bit base written in halves, a table load across
+  // frame starts, one eye held back at its frame end, and table weights
+  // wide enough to carry through the whole fitter accumulator
+  task automatic run_frame_sync();
+    geometry_t   g;
+    int          first [2];
+    int          last [2];
+    int          half;
+    int          full;
+    int          loaded;
+    int          held;
+    int          skew_line;
+    longint      released;
+    int unsigned status;
+    int          wide [CAL_WORDS];
+
+    // Every commit also changes the fraction bits of SCALE, so that the low
+    // Booth digits of the source multiplies take values other than zero
+    g = geometry_small();
+    g.base0 = 40'h00_F000_0000;
+    g.scale = 853 * 256 + 'hA5;
+    bring_up(g);
+    stream_gaze();
+    start();
+    wait_frames(2);
+
+    // BASE0 from 00_F000_0000 to 01_1000_0000, low word first, with frame
+    // starts between the two writes
+    watch(0, 40'h00_1000_0000, g.src_h * g.stride);
+    watch(1, 40'h01_1000_0000, g.src_h * g.stride);
+    reg_write(REG_BASE0_LO, 32'h1000_0000);
+    half  = versions.size() - 1;
+    first = frames_done;
+    wait_frames(3);
+    reg_write(REG_BASE0_HI, 32'h01);
+    reg_write(REG_SCALE, 853 * 256 + 'h5A);
+    full = versions.size() - 1;
+    commit();
+    last = frames_done;
+    wait_frames(2);
+    for (int f = first[0]; f < last[0]; f++)
+      expect_snap(0, f, 0, half - 1, "between the base halves");
+    expect_snap(0, frames_done[0] - 1, full, versions.size() - 1, "after the commit");
+    $display("BASE0 in halves: %0d frames between the writes, bursts at 00_1000_0000: %0d, at 01_1000_0000: %0d",
+             last[0] - first[0], watch_count[0], watch_count[1]);
+    if (watch_count[0] != 0)
+      fail($sformatf("%0d bursts at the half-written base 00_1000_0000", watch_count[0]));
+    if (watch_count[1] == 0)
+      fail("no burst at the committed base 01_1000_0000");
+
+    // Table load across frame starts, which keep the last fit
+    reg_read(REG_STATUS, status);
+    if (status[10])
+      fail("STATUS shows a table load open before any table write");
+    loaded = versions.size() - 1;
+    for (int n = 0; n < CAL_WORDS; n += 42)
+      cal_write(n + 12, versions[$].cal[n + 12] + 60000);
+    reg_read(REG_STATUS, status);
+    if (!status[10])
+      fail("STATUS shows no table load open after a table write");
+    first = frames_done;
+    wait_frames(3);
+    for (int n = 0; n < CAL_WORDS; n += 42)
+      cal_write(n + 1, versions[$].cal[n + 1] + 96);
+    reg_write(REG_SCALE, 853 * 256 + 'h36);
+    full = versions.size() - 1;
+    commit();
+    last = frames_done;
+    wait_frames(2);
+    for (int e = 0; e < 2; e++) begin
+      for (int f = first[e]; f < last[e]; f++)
+        if (frame_log[e][f].fit_high > loaded)
+          fail($sformatf("eye %0d frame %0d fitted v%0d during the open table load", e, f + 1, frame_log[e][f].fit_high));
+      if (!frame_log[e][last[e] - 1].kept)
+        fail($sformatf("eye %0d frame %0d, started during the open table load, did not keep the last fit", e, last[e]));
+      if (!frame_log[e][frames_done[e] - 1].fitted || frame_log[e][frames_done[e] - 1].fit_low < full)
+        fail($sformatf("eye %0d frame %0d after the commit did not fit the whole table", e, frames_done[e]));
+    end
+    reg_read(REG_STATUS, status);
+    if (status[10])
+      fail("STATUS shows the table load open after its commit was taken");
+
+    // Eye 1 held early in a frame while a commit waits: its lanes keep the
+    // frame's coefficients, and eye 0 stops at the frame end
+    g.out_h = 16;
+    reg_write(REG_OUT_SIZE, (g.out_h << 16) | g.out_w);
+    commit();
+    wait_frames(2);
+    wait (!expect_sof[1] && line_now[1] >= 1);
+    u_sink1.ready_percent = 0;
+    held   = frames_done[1];
+    loaded = versions.size() - 1;
+    reg_write(REG_BASE1_LO, 32'h6789_A000);
+    reg_write(REG_BASE1_HI, 32'h45);
+    for (int n = 0; n < CAL_WORDS; n += 42)
+      cal_write(n + 6, versions[$].cal[n + 6] - 48);
+    reg_write(REG_SCALE, 853 * 256 + 'hC9);
+    full = versions.size() - 1;
+    commit();
+    wait (frames_done[0] > held);
+    skew_line = line_now[1];
+    clocks(1500);
+    if (!expect_sof[0] || frames_done[0] != held + 1)
+      fail($sformatf("eye 0 began frame %0d while eye 1 was held at line %0d", held + 2, line_now[1]));
+    released = cycle;
+    u_sink1.ready_percent = 100;
+    wait (frames_done[0] >= held + 2 && frames_done[1] >= held + 2);
+    $display("eye 1 held at line %0d of %0d when eye 0 ended frame %0d; eye 0 began frame %0d %0d cycles after the release, with eye 1 at line %0d",
+             skew_line, g.out_h, held + 1, held + 2, frame_log[0][held + 1].first_cycle - released, frame_log[0][held + 1].other_line);
+    if (g.out_h - skew_line < 4)
+      fail($sformatf("eye 1 only %0d lines behind at eye 0's frame end", g.out_h - skew_line));
+    expect_snap(1, held, 0, loaded, "held back");
+    for (int e = 0; e < 2; e++) begin
+      expect_snap(e, held + 1, full, full, "after the held frame");
+      if (!frame_log[e][held + 1].fitted || frame_log[e][held + 1].fit_low < full)
+        fail($sformatf("eye %0d frame %0d after the held frame did not fit the committed table", e, held + 2));
+    end
+
+    // Wide table weights for two fixed gazes
+    u_gaze0.stop();
+    u_gaze1.stop();
+    fork
+      u_gaze0.send(32'h2A19_4B3D);
+      u_gaze1.send(32'h3A2B_C38F);
+    join
+    cal_wide(versions[$].cal, 32'h2A19_4B3D, 32'h3A2B_C38F, wide);
+    load_cal(wide);
+    full = versions.size() - 1;
+    commit();
+    wait_frames(2);
+    for (int e = 0; e < 2; e++)
+      if (!frame_log[e][frames_done[e] - 1].fitted || frame_log[e][frames_done[e] - 1].fit_low < full)
+        fail($sformatf("eye %0d frame %0d did not fit the wide table", e, frames_done[e]));
+    drain();
+    final_check();
+  endtask
+
   task automatic run_gated_reset();
     int unsigned data;
     int cal [CAL_WORDS];
@@ -1374,10 +2180,21 @@ module ldc_tb;
       v.cal[i] = 0;
     v.cycle = 0;
     versions.push_back(v);
+    for (int e = 0; e < 2; e++) begin
+      frame_model m;
+      m = new(v, v, e, 32'h0);
+      m.gaze_index   = 0;
+      m.take_cycle   = 0;
+      m.snap_version = 0;
+      m.fit_version  = 0;
+      m.load_open    = 0;
+      chains[e].push_back(m);
+    end
     scoreboard_reset();
     for (int e = 0; e < 2; e++) begin
       frames_done[e]       = 0;
-      version_low[e]       = 0;
+      ready_run[e]         = 0;
+      expect_sof[e]        = 1'b1;
       last_beat_cycle[e]   = 0;
       frame_first_cycle[e] = 0;
       frame_last_cycle[e]  = 0;
@@ -1391,8 +2208,12 @@ module ldc_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload": run_workload(1192 * 16, "lane_issue_pct");
-      "top_edge": run_workload(0, "top_edge_issue_pct");
+      "workload":     run_nominal(1192, "lane_issue_pct", 95.0);
+      "top_edge": begin
+        run_nominal(0, "top_edge_issue_pct", 0.0);
+        run_steep();
+      end
+      "cdc_resets":   run_cdc_resets();
       "rst_core":     run_rst_core();
       "rst_apb":      run_rst_apb();
       "backpressure": run_backpressure();
@@ -1401,6 +2222,7 @@ module ldc_tb;
       "edges":        run_edges();
       "model_cases":  run_model_cases();
       "gated_reset":  run_gated_reset();
+      "frame_sync":   run_frame_sync();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -54,6 +54,9 @@ module ldc_tb_apb (
       if (!presetn)
         break;
       waits++;
+      // A hung transfer is abandoned, so the run fails well before its watchdog
+      if (waits == 5000)
+        break;
     end
     #(HOLD_NS);
     psel    <= 1'b0;

@@ -26,13 +26,16 @@ package ldc_tb_pkg;
   localparam int REG_LAT_MAX     = 12'h048;
   localparam int REG_CAL         = 12'h400;
 
+  localparam int CTRL_ENABLE = 1;
+  localparam int CTRL_COMMIT = 2;
+
   localparam int REG_WORDS = 19;
   localparam int CAL_WORDS = 252;
 
   // Field and read-back masks of the RW registers, by word
   function automatic int unsigned reg_field_mask(int offset);
     case (offset)
-      REG_CTRL:     return 32'h0000_0001;
+      REG_CTRL:     return 32'h0000_0003;
       REG_BASE0_LO: return 32'hFFFF_F000;
       REG_BASE0_HI: return 32'h0000_00FF;
       REG_BASE1_LO: return 32'hFFFF_F000;
@@ -220,8 +223,22 @@ package ldc_tb_pkg;
   class frame_model;
     int          eye;
     logic [31:0] gaze;
-    int          version;
     int          gaze_index;
+
+    // Place in the chain of frame starts: the take's cycle, the versions
+    // that gave the registers and the fitted table, and the table load state
+    // left by the take (0 closed, 1 open, 2 either)
+    longint      take_cycle;
+    int          snap_version;
+    int          fit_version;
+    int          load_open;
+    bit          fitted;
+
+    // First candidate with the same output, which does the checking
+    frame_model  rep;
+    longint      beat_stamp;
+    bit          beat_ok;
+    string       beat_why;
 
     longint unsigned base;
     int     stride;
@@ -261,9 +278,9 @@ package ldc_tb_pkg;
     bit     miss_seen;
     bit     unsure_seen;
 
-    function new(config_version v, int eye_index, logic [31:0] gaze_value);
+    function new(config_version snap, config_version table_source, int eye_index, logic [31:0] gaze_value);
       int unsigned r [REG_WORDS];
-      r = v.regs;
+      r = snap.regs;
       eye    = eye_index;
       gaze   = gaze_value;
       if (eye_index == 0)
@@ -279,7 +296,7 @@ package ldc_tb_pkg;
       src_cx = r[REG_SRC_CX/4] & 32'hFFFFF;
       src_cy = r[REG_SRC_CY/4] & 32'hFFFFF;
       step   = r[REG_STEP/4] & 32'hFFE;
-      fit(v.cal, eye_index, gaze_value, coef);
+      fit(table_source.cal, eye_index, gaze_value, coef);
       for (int c = 0; c < 3; c++) begin
         lens[c][0] = coef[c][0];
         lens[c][1] = coef[c][1];
@@ -287,6 +304,8 @@ package ldc_tb_pkg;
           lens[c][i] = rs(coef[c][i], 20 - FRAC_W);
       end
       plan_y = -1;
+      rep    = this;
+      beat_stamp = -1;
       taps_outside = 0;
       taps_clamped = 0;
       taps_missed  = 0;
