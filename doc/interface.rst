@@ -107,12 +107,12 @@ no earlier fit and always fits. Software therefore writes the whole table
 and then sets ``COMMIT``, usually together with ``ENABLE``.
 
 SRC_W must be a multiple of 24, OUT_W must be even, and STEP must be even and
-at least 2. Each line fetches its source rows again over the AXI port, so
-the sustained rate depends on the buffer size and the lens. With the nominal
-lens of the specification, eye buffers of up to 768 x 768 pixels keep every
-line of a 2400 x 2400 frame at 95% issue or more. Larger buffers are served
-at the full rate only where the scan line is flat, near mid-frame (1,152 x
-1,152 buffers reach 62% on the steepest lines and 83% over the frame). Offsets between 0x7F0 and 0x7FF, and all others not listed, read
+at least 2. Each line fetches its source rows again over the AXI port and
+sends them again to the lanes, so the sustained rate depends on the buffer
+size and the lens. With the nominal lens of the specification, the full
+rate is reached only where the scan line is flat, near mid-frame. On the
+steepest lines the issue rate falls to 61% with 768 x 768 buffers (measured)
+and the port alone allows 62% with 1,152 x 1,152 buffers. Offsets between 0x7F0 and 0x7FF, and all others not listed, read
 as 0 and ignore writes without an error.
 
 ``LAT_MAX`` is measured by the block itself. For each eye, the latency monitor

@@ -752,14 +752,16 @@ Width   Mid-frame bytes  Worst bytes  Worst line (%)  Frame mean (%)
 ======  ===============  ===========  ==============  ===============
 
 The panels need 94.3% over the whole frame, and the block has no frame
-store with which to catch up. With the nominal lens, eye buffers up to
-768 x 768 pixels hold every line of the frame above 95% at the port, and
-buffers up to 936 x 936 hold the frame's mean above 94.3% only if the
-display accepts lines at varying rates. The 1,152 x 1,152 buffers of the
-sustained workload are served at the full rate in the middle of the frame
-alone. The interface states 768 x 768 as the largest eye buffer for a full
-frame at 120 Hz with this lens. Reusing rows from one line to the next would
-remove the limit and is not built.
+store with which to catch up. With the nominal lens, the port alone would
+hold every line above 95% for eye buffers up to 768 x 768 pixels, and the
+frame's mean above 94.3% up to 936 x 936. The fill broadcast limits tall
+segments as well: on the steepest lines from 768 x 768 buffers, with
+segments of up to 12 rows, each lane needs about 1.02 fill words per cycle
+against one, and the bench measures 61.1% there. The 1,152 x 1,152 buffers
+of the sustained workload are served at the full rate in the middle of the
+frame alone, so the block does not yet meet a full frame at 120 Hz with this
+lens. Reusing rows from one line to the next would remove both limits and
+is not built.
 
 11.3 Fill writes
 ----------------

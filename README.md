@@ -32,7 +32,7 @@ top GDS exists, and RTL freeze is not declared.
 Figures come from the run named in the last column, whose record is under
 `runs/`. Timing is at the slow corner with 5% OCV and 27 ps of setup
 uncertainty. Bench figures are from the sign-off command's bench check on
-commit COMMIT_BENCH. Figures that pass through the banks' typical-only
+commit 796ebee. Figures that pass through the banks' typical-only
 timing and power views are estimates.
 
 | Target | Requirement | Measured | State | Source |
@@ -41,7 +41,7 @@ timing and power views are estimates.
 | Issue rate, 16 lines at the top edge | reported | 99.90% | reported | bench `top_edge` |
 | Issue rate, steepest lines, 768 x 768 buffers | at least 95% | 61.14% | open: the fill of tall segments limits these lines too (listed miss) | bench `top_edge` |
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload` |
-| Full frame at 120 Hz | 94.3% over the frame | 83.3% port bound with 1,152-pixel buffers; 99.9% with 768 | open for buffers above 768 x 768 (spec 11.2) | `model/fetch_envelope.py` |
+| Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 (fill-limited) | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py`, bench `top_edge` |
 | Core clock, lane, routed | 909 ps | -4.8 ps before the ECO rounds, +4.2 ps after them; hold +7.2 ps at FF | open | run `lane_06` |
 | Core clock, top | 909 ps | -135.0 ps after the tree (TNS -73 ns), placement -63.3 ps | open | runs `top_04`, `top_05` |
 | Lane size | 28,000 cells | 64,872 cells at synthesis, `FRAC_W` 16 | over the estimate | run `lane_05` |
@@ -56,6 +56,9 @@ timing and power views are estimates.
 | M7 reserve on the top | a third free | all reserved tracks free at placement; not routed | open | run `top_05` |
 | Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops pass on the routed netlist; top: 9 chains pass at placement | met at the lane | `make scan-shift-lane` |
 | Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` |
+| Mutants | 26 of 30 and 14 of 20 in control | top 28 of 30 and 15 of 20, lane 30 of 30 and 20 of 20, over the ten passing runs | not judged by the committed configuration while two runs fail | bench with a configuration that leaves the two failing runs out |
+| Coverage | 90% of lines and branches | top 98.9% lines, 96.8% branches; lane 100% and 99.0%, over the ten passing runs | not judged by the committed configuration while two runs fail | as above |
+| Bench run time | 40 s for all runs | 134 s for the twelve runs on a loaded machine (93 s for the first ten) | open | sign-off bench check |
 | Sign-off | SIGNOFF PASS at every level | lane: whole run recorded, SIGNOFF FAIL on the first ECO round's database; top: not run | open | `signoff/pending`, `runs/signoff.csv` |
 
 Both levels are well above the requirements' size estimates with their
