@@ -26,7 +26,7 @@ LIBERTY_DIR = FLOW_HOME / "platforms/asap7/lib/NLDM"
 LIBERTY_GROUPS = ["AO", "OA", "INVBUF", "SIMPLE", "SEQ"]
 LIBERTY_VTS = ["RVT", "LVT", "SLVT"]
 BENCH = ROOT / "tests/scan/scan_shift_tb.sv"
-OWN_MODELS = [ROOT / "tests/scan/asap7_icg.sv"]
+OWN_MODELS = [ROOT / "tests/unit/top_ctl_icg.sv"]
 MACRO_MODELS = [
     ROOT / "tb/models/fakeram_256x64.sv",
     ROOT / "tb/models/fakeram_256x128.sv",
