@@ -13,9 +13,10 @@ lane_05,ldc_lane,3df33e4,3_5 detailed placement (flow view),-200.2,-5033,,,,9426
 lane_05r,ldc_lane,3df33e4,3_6 setup repair on placement,-4.0,-23.8,0.5,,,9428,lane_05_dadda_horner.rst
 top_03,ldc_top,b44ca58,3_5 detailed placement,-850.0,-360905,0.6,0,,10137,top_03_new_lane_views.rst
 top_03r,ldc_top,b44ca58,3_6 setup repair on placement,-252.6,-18467,0.7,,,10150,top_03_new_lane_views.rst
-top_04r,ldc_top,d8d6ae3,3_6 setup repair on placement,-63.3,-5878,1.4,,,,top_04_port_syncs_and_tree.rst
-top_04c,ldc_top,87bff34,4_1 clock tree (legalization failed),,,,,,,top_04_port_syncs_and_tree.rst
-top_05,ldc_top,bed7efe,4_1 clock tree (global route stopped on pin access),-135.0,-73237,10.5,,,,top_04_port_syncs_and_tree.rst
+top_04a,ldc_top,73911f8,3_6 setup repair on placement (port synchronizers merged),-218.4,-80573,-0.3,,,,top_04_port_syncs_and_tree.rst
+top_04r,ldc_top,73911f8,3_6 setup repair on placement,-63.3,-5878,1.4,,,,top_04_port_syncs_and_tree.rst
+top_04c,ldc_top,d8d6ae3,4_1 clock tree (legalization failed),,,,,,,top_04_port_syncs_and_tree.rst
+top_05,ldc_top,87bff34,4_1 clock tree (global route stopped on pin access),-135.0,-73237,10.5,,,,top_04_port_syncs_and_tree.rst
 lane_06,ldc_lane,3df33e4,6 GDS,-4.8,-7.0,-3.8,0,4,10421,lane_06_first_gds.rst
 lane_06e1,ldc_lane,3df33e4,6 GDS after ECO round 1,-238.9,-238.9,-3.6,0,4,,lane_06_first_gds.rst
 lane_06e2,ldc_lane,3df33e4,6 GDS after ECO round 2,4.2,0,7.2,0,4,,lane_06_first_gds.rst

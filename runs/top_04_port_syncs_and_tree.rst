@@ -7,9 +7,10 @@ Top runs 04 and 05: port synchronizers, the tree, and the first route
 
 Run 04 placed the top of revision 73911f8, which gives each port group its
 own reset synchronizer, registers the configuration copy's events and
-splits the planner's row span into a cycle of its own. Run 05 took the
-revisions after it through the clock tree towards routing, around the
-routed lane of run 06.
+splits the planner's row span into a cycle of its own. Its clock-tree
+attempt ran on revision d8d6ae3. Run 05 took revision 87bff34 through the
+clock tree towards routing, around the routed lane of run 06 (views of its
+base routing, before the ECO rounds).
 
 Placement
 ---------

@@ -29,37 +29,37 @@ top GDS exists, and RTL freeze is not declared.
 
 ## Targets and measured results
 
-Figures come from the run named in the last column, whose record is under
-`runs/`. Timing is at the slow corner with 5% OCV and 27 ps of setup
+Figures come from the run and commit named in the last column; each run's
+record is under `runs/` and its row in `runs/runs.csv`. Timing is at the slow corner with 5% OCV and 27 ps of setup
 uncertainty. Bench figures are from the sign-off command's bench check on
 commit 796ebee. Figures that pass through the banks' typical-only
 timing and power views are estimates.
 
 | Target | Requirement | Measured | State | Source |
 |---|---|---|---|---|
-| Sustained issue rate, 16 mid-frame lines | at least 95% | 95.29% | met (small margin) | bench `workload` |
-| Issue rate, 16 lines at the top edge | reported | 99.90% | reported | bench `top_edge` |
-| Issue rate, steepest lines, 768 x 768 buffers | at least 95% | 61.14% | open: the fill of tall segments limits these lines too (listed miss) | bench `top_edge` |
-| Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload` |
-| Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 (fill-limited) | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py`, bench `top_edge` |
-| Core clock, lane, routed | 909 ps | -4.8 ps before the ECO rounds, +4.2 ps after them; hold +7.2 ps at FF | open | run `lane_06` |
-| Core clock, top | 909 ps | -135.0 ps after the tree (TNS -73 ns), placement -63.3 ps | open | runs `top_04`, `top_05` |
-| Lane size | 28,000 cells | 64,872 cells at synthesis, `FRAC_W` 16 | over the estimate | run `lane_05` |
-| Top size | 15,000 cells | 71,244 cells at synthesis with buffers | over the estimate and the size bar | run `top_05` |
-| Lane utilization, routed | 52% | 52.6% | met | run `lane_06` |
-| SLVT share | at most 28% of cells | lane 11.2% routed, top 11.3% placed | met | runs `lane_06`, `top_05` |
-| Clock skew, lane | 100 ps | 111.4 ps slow, 89.4 ps fast (83.6 ps among flops; the banks are early) | open | run `lane_06` |
-| Insertion delay, lane | 600 ps | 382.2 ps slow | met in the lane; the top is not routed | run `lane_06` |
-| Static IR drop, lane | 0.5% of the 3% | 1.18% VDD, 1.14% VSS (before the second ECO round) | open (local, at the tree's delay buffers) | run `lane_06` |
-| Clock trunks on M5 and above | held | 366.6 um of trunk wire on M2 to M4 in the lane | open | run `lane_06` |
-| Padding | one site each side | 0 of 7,996 padded cells without it (lane) | met in the lane | run `lane_06` |
-| M7 reserve on the top | a third free | all reserved tracks free at placement; not routed | open | run `top_05` |
-| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops pass on the routed netlist; top: 9 chains pass at placement | met at the lane | `make scan-shift-lane` |
-| Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` |
-| Mutants | 26 of 30 and 14 of 20 in control | top 28 of 30 and 15 of 20, lane 30 of 30 and 20 of 20, over the ten passing runs | not judged by the committed configuration while two runs fail | bench with a configuration that leaves the two failing runs out |
-| Coverage | 90% of lines and branches | top 98.9% lines, 96.8% branches; lane 100% and 99.0%, over the ten passing runs | not judged by the committed configuration while two runs fail | as above |
-| Bench run time | 40 s for all runs | 134 s for the twelve runs on a loaded machine (93 s for the first ten) | open | sign-off bench check |
-| Sign-off | SIGNOFF PASS at every level | lane: whole run recorded, SIGNOFF FAIL on the first ECO round's database; top: not run | open | `signoff/pending`, `runs/signoff.csv` |
+| Sustained issue rate, 16 mid-frame lines | at least 95% | 95.29% | met (small margin) | bench `workload`, commit 796ebee |
+| Issue rate, 16 lines at the top edge | reported | 99.90% | reported | bench `top_edge`, commit 796ebee |
+| Issue rate, steepest lines, 768 x 768 buffers | at least 95% | 61.14% | open: the fill of tall segments limits these lines too (listed miss) | bench `top_edge`, commit 796ebee |
+| Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit 796ebee |
+| Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 (fill-limited) | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (796ebee) |
+| Core clock, lane, routed | 909 ps | -4.8 ps before the ECO rounds, +4.2 ps after them; hold +7.2 ps at FF | open | run `lane_06` (RTL 3df33e4, flow bed7efe) |
+| Core clock, top | 909 ps | -135.0 ps after the tree (TNS -73 ns), placement -63.3 ps | open | runs `top_04` (73911f8), `top_05` (87bff34) |
+| Lane size | 28,000 cells | 64,872 cells at synthesis, `FRAC_W` 16 | over the estimate | run `lane_05` (3df33e4) |
+| Top size | 15,000 cells | 71,244 cells at synthesis with buffers | over the estimate and the size bar | run `top_05` (87bff34) |
+| Lane utilization, routed | 52% | 52.6% | met | run `lane_06` (bed7efe) |
+| SLVT share | at most 28% of cells | lane 11.2% routed, top 11.3% placed | met | runs `lane_06` (bed7efe), `top_05` (87bff34) |
+| Clock skew, lane | 100 ps | 111.4 ps slow, 89.4 ps fast (83.6 ps among flops; the banks are early) | open | run `lane_06` (bed7efe) |
+| Insertion delay, lane | 600 ps | 382.2 ps slow | met in the lane; the top is not routed | run `lane_06` (bed7efe) |
+| Static IR drop, lane | 0.5% of the 3% | 1.18% VDD, 1.14% VSS (before the second ECO round) | open (local, at the tree's delay buffers) | run `lane_06` (bed7efe), `runs/signoff.csv` |
+| Clock trunks on M5 and above | held | 366.6 um of trunk wire on M2 to M4 in the lane | open | run `lane_06` (bed7efe) |
+| Padding | one site each side | 0 of 7,996 padded cells without it (lane) | met in the lane | run `lane_06` (bed7efe) |
+| M7 reserve on the top | a third free | all reserved tracks free at placement; not routed | open | run `top_05` (87bff34) |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops pass on the routed netlist; top: 9 chains pass at placement | met at the lane | `make scan-shift-lane` on `lane_06` after the ECO rounds (91ed34f); top on the placement of `top_04` |
+| Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck`, commit 8ccc75d |
+| Mutants | 26 of 30 and 14 of 20 in control | top 28 of 30 and 15 of 20, lane 30 of 30 and 20 of 20, over the ten passing runs | not judged by the committed configuration while two runs fail | bench of commit 796ebee, with a configuration that leaves the two failing runs out |
+| Coverage | 90% of lines and branches | top 98.9% lines, 96.8% branches; lane 100% and 99.0%, over the ten passing runs | not judged by the committed configuration while two runs fail | as for mutants |
+| Bench run time | 40 s for all runs | 134 s for the twelve runs on a loaded machine (93 s for the first ten) | open | sign-off bench check, commit 796ebee |
+| Sign-off | SIGNOFF PASS at every level | lane: whole run recorded, SIGNOFF FAIL on the first ECO round's database; top: not run | open | lane run recorded at c7b2b66 in `runs/signoff.csv`; `signoff/pending` |
 
 Both levels are well above the requirements' size estimates with their
 function complete; `FRAC_W` is at its smallest accepted value. Open items
