@@ -452,6 +452,12 @@ only when all six samples are present. When a beat is taken, the merge pulses
 lanes of an eye deliver a pixel's samples in the same cycles; a pair whose
 positions differ sets the sticky tag-mismatch flag.
 
+The output stage holds two beats, the output register and a skid register
+behind it. A beat leaves the buffers whenever the skid register is empty, so
+``pixE_ready`` selects only what the output register loads and does not
+reach the buffers' pointers. With ``pixE_ready`` high every beat passes
+straight to the output register and the skid register stays empty.
+
 8 Lane
 ======
 
@@ -637,9 +643,15 @@ corrected after the first routed run.
 The eight banks stand in the west half as two groups of four. Each group is
 two columns of two banks whose pins face each other across a channel of
 tap-select and write-queue logic. Word bank 0 is in one group and word bank 1
-in the other. The bicubic filter lies east of the banks, the Horner pipeline
+in the other. The two banks of a column stand two rows apart, rounded up to
+the M4 pitch (0.576 um), since abutted banks put the upper bank's lowest pins
+closer to the lower bank than the M4 spacing rule allows. The bicubic filter lies east of the banks, the Horner pipeline
 and front end fill the east half around it, and the port registers line the
 east edge. Signals and power use M1 to M6, with the power pins on M6 straps.
+The lane's grid is the M1 and M2 rails of every row, vertical M5 straps every
+2.7 um and horizontal M6 straps every 5.4 um; the M5 pitch is half the M6
+pitch because the drop of a cell lies mostly in the rails and single-cut via
+stacks between it and the nearest M5 strap.
 
 10.2 Top
 --------

@@ -27,6 +27,8 @@ TAP_MASTER = "TAPCELL_ASAP7_75t_L"
 TAP_DISTANCE = 25.0
 SITE_NAME = "asap7sc7p5t"
 MIN_CHANNEL = 8.0
+BANK_GAP_ROWS = 2
+M4_LAYER = "M4"
 
 
 def snap(value, grid):
@@ -35,6 +37,12 @@ def snap(value, grid):
 
 def snap_up(value, grid):
     return math.ceil(value / grid - 1e-6) * grid
+
+
+def common_grid(a, b):
+    """Smallest length that is a whole multiple of both grids (in nm)."""
+    na, nb = round(a * 1000), round(b * 1000)
+    return na * nb // math.gcd(na, nb) / 1000
 
 
 def main(synth_odb, out_dir):
@@ -51,6 +59,10 @@ def main(synth_odb, out_dir):
     for lib in db.getLibs():
         site = site or lib.findSite(SITE_NAME)
         tap = tap or lib.findMaster(TAP_MASTER)
+    m4 = db.getTech().findLayer(M4_LAYER)
+    if m4 is None:
+        raise SystemExit(f"no layer {M4_LAYER}")
+    m4_pitch = m4.getPitch() / dbu
     site_w = site.getWidth() / dbu
     row_h = site.getHeight() / dbu
 
@@ -105,7 +117,13 @@ def main(synth_odb, out_dir):
     # fill the west half of the core.
     channel = (core_w / 2 - 4 * bank_w) / 2 - site_w
     channel = max(MIN_CHANNEL, math.floor(channel / (2 * site_w)) * 2 * site_w)
-    stack_y = snap(y0 + (core_h - 2 * bank_h) / 2, row_h)
+    # Stacked banks keep BANK_GAP_ROWS rows apart, rounded up to the M4
+    # pitch: abutted, the upper bank's lowest read-data pins stand closer to
+    # the lower bank than the M4 spacing rule allows. Both banks of a stack
+    # stay on the M4 tracks, and the stack's foot on the rows as well.
+    stack_gap = snap_up(BANK_GAP_ROWS * row_h, m4_pitch)
+    foot_grid = common_grid(row_h, m4_pitch)
+    stack_y = snap(y0 + (core_h - 2 * bank_h - stack_gap) / 2, foot_grid)
     column_x = []
     x = x0
     for gap in (0.0, channel, 0.0, channel):
@@ -117,7 +135,7 @@ def main(synth_odb, out_dir):
         row, word = divmod(b, 2)
         column = 2 * word + row // 2
         orient = "MY" if column % 2 == 0 else "R0"
-        y = stack_y + (row % 2) * bank_h
+        y = stack_y + (row % 2) * (bank_h + stack_gap)
         placements.append((banks[b].getName(), b, column_x[column], y, orient))
 
     # ------------------------------------------------------------------------
@@ -142,6 +160,7 @@ def main(synth_odb, out_dir):
         "core_um": [round(core_w, 3), round(core_h, 3)],
         "die_um": [round(die_w, 3), round(die_h, 3)],
         "channel_um": round(channel, 3),
+        "stack_gap_um": round(stack_gap, 3),
         "banks": {str(b): {"name": n, "x": round(x, 3), "y": round(y, 3), "orient": o}
                   for n, b, x, y, o in placements},
     }

@@ -72,7 +72,7 @@ export PRE_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/rules/legalize_hook.tcl
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
-export PRE_CTS_TCL         = $(LDC_ROOT)/flow/rules/legalize_hook.tcl
+export PRE_CTS_TCL         = $(LDC_ROOT)/flow/rules/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(LDC_ROOT)/flow/rules/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LDC_ROOT)/flow/rules/pre_route.tcl

@@ -42,6 +42,9 @@ TOP_MACRO_LIBS            = $(PLATFORM_LIB)/fakeram_256x64.lib \
                             $(PLATFORM_LIB)/fakeram_256x128.lib \
                             $(PLATFORM_LIB)/fakeram7_256x32.lib
 export ADDITIONAL_LIBS    = $(TOP_MACRO_LIBS) $(LANE_VIEW_LIB)
+# The GDS merge takes the routed lane as the ECO rounds leave it
+LANE_FINAL_VARIANT       ?= eco2
+export ADDITIONAL_GDS     = $(LDC_ROOT)/build/flow/ldc_lane/results/asap7/ldc_lane/$(LANE_FINAL_VARIANT)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -100,7 +103,7 @@ export PRE_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/rules/legalize_hook.tcl
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
-export PRE_CTS_TCL         = $(LDC_ROOT)/flow/rules/legalize_hook.tcl
+export PRE_CTS_TCL         = $(LDC_ROOT)/flow/rules/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(LDC_ROOT)/flow/rules/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LDC_ROOT)/flow/rules/pre_route.tcl

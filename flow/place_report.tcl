@@ -15,6 +15,12 @@ if {[string index $::env(LDC_STAGE) 0] >= 4} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(LDC_SDC)
+
+# From the tree on, clock wires are estimated on the clock layers, as the
+# flow's tree and repair steps estimate them.
+if {[string index $::env(LDC_STAGE) 0] >= 4} {
+  source $::env(LDC_ROOT)/flow/rules/clock_layers.tcl
+}
 if {$routed} {
   estimate_parasitics -global_routing
 } else {

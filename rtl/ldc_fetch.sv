@@ -98,7 +98,16 @@ module ldc_fetch
   logic [7:0]           first_beats;
   logic [27:0]          stride;
 
-  assign stride = 28'({cfg_stride[15:4], 4'b0});
+  // The stride comes from the configuration copy at the spine's middle. It
+  // changes only with the copy, at least seven cycles before the planners
+  // start the frame, so a register beside the row adder costs nothing.
+  logic [11:0] stride_words;
+
+  always_ff @(posedge clk) begin
+    stride_words <= cfg_stride[15:4];
+  end
+
+  assign stride = 28'({stride_words, 4'b0});
 
   // ------------------------------------------------------------------------
   // Slot ring and acknowledge frontier
@@ -430,8 +439,13 @@ module ldc_fetch
       end
     end
 
+    // The release point is written throughout the wait for a free slot's
+    // allocation, not only in the allocating cycle, so that the slot and
+    // lead checks stay out of its enable. A slot's release point is read
+    // only while the slot is busy, and the held position stands still in
+    // S_PREP, so the allocated slot holds the same value either way.
     always_ff @(posedge clk) begin
-      if (allocate && (alloc_slot == SLOT_W'(s))) begin
+      if ((state == S_PREP) && !allocated && !slot_busy[s] && (alloc_slot == SLOT_W'(s))) begin
         slot_release[s] <= held_pos;
       end
     end

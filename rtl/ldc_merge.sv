@@ -58,6 +58,11 @@ module ldc_merge
   logic [1:0]                   head_bypass;
   logic [1:0][PIXEL_W-1:0]      head_pixel;
   logic                         out_valid;
+  logic                         out_advance;
+  logic                         skid_valid;
+  logic [2*PIXEL_W-1:0]         skid_data;
+  logic                         skid_sof;
+  logic                         skid_eol;
   logic                         beat_load;
   logic                         beat_taken;
   logic                         mismatch;
@@ -127,12 +132,48 @@ module ldc_merge
   end
 
   // ==========================================================================
-  // Output register
+  // Output register and skid register
   // ==========================================================================
+  // A beat leaves the buffers whenever the skid register is empty, so
+  // pixE_ready only selects what the output register loads and never reaches
+  // the buffers' pointers or the latency monitor. With pixE_ready high the
+  // beat goes straight to the output register, as without the skid register;
+  // a beat that meets a held output waits in the skid register.
   assign pix_valid     = out_valid && out_gate_n;
   assign beat_taken    = pix_valid && pix_ready;
-  assign beat_load     = (head_ready == 2'b11) && (!out_valid || pix_ready);
+  assign out_advance   = !out_valid || pix_ready;
+  assign beat_load     = (head_ready == 2'b11) && !skid_valid;
   assign credit_return = beat_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+    end else if (beat_load) begin
+      if (read_ptr == PTR_W'(DEPTH - 1)) begin
+        read_ptr <= '0;
+      end else begin
+        read_ptr <= read_ptr + PTR_W'(1);
+      end
+    end
+  end
+
+  // The skid register takes every beat that leaves the buffers; it counts
+  // as holding one only while the output register could not take it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_data  <= '0;
+      skid_sof   <= 1'b0;
+      skid_eol   <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || beat_load) && !out_advance;
+      if (beat_load) begin
+        skid_data <= {head_pixel[1], head_pixel[0]};
+        skid_sof  <= sof[read_ptr];
+        skid_eol  <= eol[read_ptr];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,20 +181,16 @@ module ldc_merge
       pix_data  <= '0;
       pix_sof   <= 1'b0;
       pix_eol   <= 1'b0;
-      read_ptr  <= '0;
-    end else begin
-      if (beat_load) begin
-        out_valid <= 1'b1;
-        pix_data  <= {head_pixel[1], head_pixel[0]};
-        pix_sof   <= sof[read_ptr];
-        pix_eol   <= eol[read_ptr];
-        if (read_ptr == PTR_W'(DEPTH - 1)) begin
-          read_ptr <= '0;
-        end else begin
-          read_ptr <= read_ptr + PTR_W'(1);
-        end
-      end else if (pix_ready) begin
-        out_valid <= 1'b0;
+    end else if (out_advance) begin
+      out_valid <= skid_valid || beat_load;
+      if (skid_valid) begin
+        pix_data <= skid_data;
+        pix_sof  <= skid_sof;
+        pix_eol  <= skid_eol;
+      end else if (beat_load) begin
+        pix_data <= {head_pixel[1], head_pixel[0]};
+        pix_sof  <= sof[read_ptr];
+        pix_eol  <= eol[read_ptr];
       end
     end
   end

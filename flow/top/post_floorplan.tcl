@@ -2,3 +2,6 @@
 # post_floorplan.tcl : top floorplan hook, scan flops
 # ============================================================================
 source $::env(LDC_ROOT)/flow/scan/scan_swap.tcl
+
+# Merge region
+source $::env(LDC_BUILD)/floorplan/regions.tcl
