@@ -107,14 +107,19 @@ R21   ``presetn`` clears the configuration    serious   Already handled: the cor
                                                         and holds a ``pclk`` period after the
                                                         acknowledge; the core takes it within
                                                         four ``clk`` cycles (spec 9.3).
-R22   A five-cycle ``rst_n`` pulse between    serious   A waiting access ends with              bench ``cdc_resets`` (fails
-      two ``pclk`` edges during a table                 ``apb_pslverr`` (spec 9.4). The bench   on accesses already performed)
-      access: the APB side never sees it                found that a read already performed
-      and the bus hangs.                                returned 0, because the reset cleared
-                                                        its data in flight; the data now has
-                                                        no reset, and the interface states
-                                                        that such an access completes
-                                                        normally.
+R22   A five-cycle ``rst_n`` pulse between    serious   A waiting access ends with              bench ``cdc_resets`` (fails:
+      two ``pclk`` edges during a table                 ``apb_pslverr`` (spec 9.4), and a read  open)
+      access: the APB side never sees it                already performed keeps its data. Still
+      and the bus hangs.                                open: a table write that the core
+                                                        performed a few ns before the pulse
+                                                        ends with ``apb_pslverr`` although it
+                                                        took effect, because the reset clears
+                                                        the acknowledge before ``pclk``
+                                                        samples it, and a write taken just
+                                                        before the pulse still lands in the
+                                                        first reset cycle. The acknowledge
+                                                        must outlive the core reset; not yet
+                                                        built.
 ====  ======================================  ========  ======================================  ==============================
 
 3 Cases that held

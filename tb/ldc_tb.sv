@@ -31,10 +31,12 @@ module ldc_tb;
     end
   end
 
+  localparam real PCLK_NS = 10.0;
+
   initial begin
     #(1.3);
     forever
-      #(5.0) pclk = ~pclk;
+      #(PCLK_NS / 2.0) pclk = ~pclk;
   end
 
   // ==========================================================================
@@ -234,6 +236,12 @@ module ldc_tb;
   history_t      history [$];
   bit            enable_written = 1'b0;
 
+  // Table words written since power-up, words that a run reads back, and
+  // whether the run has left the gaze terms of the table unwritten
+  bit            cal_written [CAL_WORDS];
+  bit            cal_read_back [CAL_WORDS];
+  bit            gaze_terms_unwritten = 1'b0;
+
   logic [31:0] gaze_value [2][$];
   longint      gaze_cycle [2][$];
 
@@ -255,10 +263,12 @@ module ldc_tb;
     if (address >= REG_CAL + 4 * CAL_WORDS)
       return;
     v = versions[$].copy();
-    if (address < REG_CAL)
+    if (address < REG_CAL) begin
       v.regs[address / 4] = data & reg_field_mask(address);
-    else
+    end else begin
       v.cal[(address - REG_CAL) / 4] = data;
+      cal_written[(address - REG_CAL) / 4] = 1'b1;
+    end
     v.cycle = cycle;
     versions.push_back(v);
     if (address < REG_CAL) begin
@@ -279,6 +289,13 @@ module ldc_tb;
     versions.push_back(v);
     add_event(cycle, EVENT_APB_RESET, versions.size() - 1);
     enable_written = 1'b0;
+  endfunction
+
+  // Table word as last written; a word never written has no known value
+  function automatic int unsigned cal_model(int index);
+    if (!cal_written[index])
+      fail($sformatf("table word %0d read back before it was written", index));
+    return versions[$].cal[index];
   endfunction
 
   // Last version written before a cycle
@@ -868,6 +885,9 @@ module ldc_tb;
       end
 
       // Gaze samples
+      if (gaze_terms_unwritten && ((gaze0_valid && gaze0_ready && gaze0_data != 0)
+                                   || (gaze1_valid && gaze1_ready && gaze1_data != 0)))
+        fail("gaze sample taken in a run that left the table's gaze terms unwritten");
       if (gaze0_valid && gaze0_ready) begin
         gaze_value[0].push_back(gaze0_data);
         gaze_cycle[0].push_back(cycle);
@@ -992,7 +1012,7 @@ module ldc_tb;
     int unsigned care;
     reg_read(address, data);
     if (address >= REG_CAL && address < REG_CAL + 4 * CAL_WORDS) begin
-      want = versions[$].cal[(address - REG_CAL) / 4];
+      want = cal_model((address - REG_CAL) / 4);
       care = 32'hFFFF_FFFF;
     end else if (address == REG_CTRL) begin
       // COMMIT reads 1 until a frame start that the bench cannot time
@@ -1057,14 +1077,18 @@ module ldc_tb;
     reg_write(REG_STEP,     g.step);
   endtask
 
-  task automatic load_cal(int cal [CAL_WORDS]);
+  // A run that never sends a gaze sample fits with gaze terms of zero, so
+  // only the T0 weight of each coefficient reaches the lanes. Such a run
+  // leaves the other words at their unknown power-up values, unless it
+  // wants them nonzero or reads them back, which saves most of the table
+  // accesses.
+  task automatic load_cal(int cal [CAL_WORDS], bit gaze_zero = 1'b0);
+    if (gaze_zero)
+      gaze_terms_unwritten = 1'b1;
     for (int i = 0; i < CAL_WORDS; i++)
-      if (cal[i] != versions[$].cal[i] || !cal_known)
+      if (cal_written[i] ? cal[i] != versions[$].cal[i] : !gaze_zero || i % 6 == 0 || cal[i] != 0 || cal_read_back[i])
         cal_write(i, cal[i]);
-    cal_known = 1'b1;
   endtask
-
-  bit cal_known = 1'b0;
 
   // Nominal geometry of 1,152 x 1,152 buffers and 2,400-pixel lines
   function automatic geometry_t geometry_nominal(int lines);
@@ -1265,19 +1289,31 @@ module ldc_tb;
     wait (frames_done[0] >= target0 && frames_done[1] >= target1);
   endtask
 
+  // n more frames and no further one: ENABLE is cleared once the last of
+  // them has shown its first beat, which is after its frame start
+  task automatic frames_then_stop(int n);
+    int target;
+    target = (frames_done[0] > frames_done[1] ? frames_done[0] : frames_done[1]) + n;
+    wait (frames_done[0] + !expect_sof[0] >= target || frames_done[1] + !expect_sof[1] >= target);
+    reg_write(REG_CTRL, 0);
+    wait (frames_done[0] >= target && frames_done[1] >= target);
+  endtask
+
   task automatic wait_line(int e, int line);
     wait (!expect_sof[e] && line_now[e] >= line);
   endtask
 
-  // Stop at the next frame start and wait for the stream to drain
+  // Stop at the next frame start and wait for the stream to drain. A frame
+  // that started before ENABLE cleared shows its first beat within about
+  // 1,000 cycles of the previous frame's last one, in every run.
   task automatic drain();
     int unsigned status;
     longint quiet;
     reg_write(REG_CTRL, 0);
     forever begin
-      clocks(250);
+      clocks(100);
       quiet = cycle - (last_beat_cycle[0] > last_beat_cycle[1] ? last_beat_cycle[0] : last_beat_cycle[1]);
-      if (quiet > 2000)
+      if (quiet > 1500)
         break;
     end
     for (int e = 0; e < 2; e++)
@@ -1403,7 +1439,7 @@ module ldc_tb;
       power_on();
     powered = 1'b1;
     configure(g);
-    load_cal(cal);
+    load_cal(cal, 1'b1);
     latency_bound_enable = 1'b1;
     start();
     wait (!expect_sof[0] && !expect_sof[1]);
@@ -1490,12 +1526,12 @@ module ldc_tb;
     run_workload(g, cal, "steep_issue_pct", 95.0);
   endtask
 
-  task automatic bring_up(geometry_t g);
+  task automatic bring_up(geometry_t g, bit gaze_zero = 1'b0);
     int cal [CAL_WORDS];
     power_on();
     configure(g);
     cal_window(cal, (g.out_w / 2) * 16, (g.out_h / 2) * 16);
-    load_cal(cal);
+    load_cal(cal, gaze_zero);
   endtask
 
   task automatic outputs_low(string when);
@@ -1588,7 +1624,7 @@ module ldc_tb;
     cal_write(7, versions[$].cal[7] - 1);
     reg_check(REG_CAL + 4 * 7);
     commit();
-    wait_frames(2);
+    frames_then_stop(2);
     drain();
     final_check();
   endtask
@@ -1607,13 +1643,14 @@ module ldc_tb;
     // next frame start is still far away when presetn falls
     g = geometry_medium();
     g.out_h = 12;
-    bring_up(g);
+    cal_read_back[3] = 1'b1;
+    bring_up(g, 1'b1);
     start();
     wait_frames(1);
     wait (!expect_sof[0]);
 
     // presetn falls during a table write
-    old_value = versions[$].cal[3];
+    old_value = cal_model(3);
     fork
       u_apb.access(1'b1, 12'(REG_CAL + 4 * 3), old_value + 32, rdata, error, done, waits);
       begin
@@ -1644,31 +1681,175 @@ module ldc_tb;
       fail($sformatf("%0d frames ran after presetn", frames_done[0] - frames));
     configure(g);
     start();
-    wait_frames(2);
+    frames_then_stop(2);
     drain();
 
     final_check();
   endtask
 
-  // Resets against the crossings: presetn swept over a configuration copy
-  // and over a table write, and short rst_n pulses over table accesses
-  task automatic run_cdc_resets();
-    int unsigned data;
+  // ==========================================================================
+  // Core reset pulse over a table access
+  // ==========================================================================
+  typedef enum int {
+    ACCESS_ENDED,
+    ACCESS_WAITING,
+    ACCESS_PERFORMED,
+    ACCESS_UNDECIDED
+  } access_kind_t;
+
+  // One access to table word 8 with a core reset pulse offset ns after its
+  // pclk edge edge_index (1 is the setup edge), checked against the kind of
+  // access that the pulse met. The request reaches the core through two clk
+  // flops, so a pulse within a clk period of the setup edge meets it
+  // waiting. The acknowledge returns through two pclk flops, so in an
+  // undisturbed access of the same kind just before, the core had performed
+  // it by the edge two before pready was seen. A clk period is added there
+  // for the drift of clk against pclk between the two accesses. Between the
+  // bounds a write's effect on the word decides, and a read may end either
+  // way, but whole.
+  task automatic pulse_over_access(bit write, int edge_index, real offset, output access_kind_t kind);
     logic [31:0] rdata;
+    logic [31:0] word;
+    int unsigned status;
     bit          error;
     bit          done;
     int          waits;
-    int unsigned old_value;
-    geometry_t   g;
-    int          ran;
-    int          committed;
-    int          started [2];
-    longint      written;
-    real         offset;
-    string       kind;
-    string       note;
+    int          waits_before;
+    int unsigned old_word;
+    int unsigned new_word;
+    realtime     setup_at;
+    realtime     pulse_at;
+    realtime     ended_at;
+    realtime     performed_by;
+    longint      started;
+    bit          effect;
+    bit          effect_wanted;
+    string       operation;
+    string       seen;
+    string       what;
+
+    operation = write ? "write" : "read";
+    old_word  = cal_model(8);
+    new_word  = old_word ^ 32'h0000_5A5A;
+
+    // Undisturbed access of the same kind
+    started = cycle;
+    u_apb.access(write, 12'(REG_CAL + 4 * 8), old_word, rdata, error, done, waits_before);
+    if (!done || error)
+      fail($sformatf("undisturbed table %s: done %0d, pslverr %0d", operation, done, error));
+    else if (write)
+      record_write(REG_CAL + 4 * 8, old_word, started);
+    else if (rdata != old_word)
+      fail($sformatf("undisturbed table read returned %08x, expected %08x", rdata, old_word));
+
+    // Access with the pulse
+    started = cycle;
+    fork
+      begin
+        u_apb.access(write, 12'(REG_CAL + 4 * 8), new_word, rdata, error, done, waits);
+        ended_at = u_apb.ended_at;
+      end
+      begin
+        pclocks(1);
+        setup_at = $realtime;
+        pclocks(edge_index - 1);
+        #(offset);
+        pulse_at = $realtime;
+        rst_n = 1'b0;
+        clocks(5);
+        #(0.2);
+        rst_n = 1'b1;
+      end
+    join
+
+    // STATUS shows the reset a few pclk cycles after the pulse, so a read
+    // just after it can still find the core ready. The next table access
+    // waits until the reset has been seen and has ended.
+    status = 0;
+    for (int i = 0; i < 5 && !status[8]; i++)
+      reg_read(REG_STATUS, status);
+    wait_core_ready();
+
+    // The next access is served normally, and shows a write's effect
+    reg_read(REG_CAL + 4 * 8, word);
+    effect = write && word == new_word;
+    if (word != old_word && !effect)
+      fail($sformatf("table word 8 reads %08x after a %s across a core reset, neither %08x nor %08x",
+                     word, operation, old_word, new_word));
+    if (effect)
+      record_write(REG_CAL + 4 * 8, new_word, started);
+    else if (write)
+      add_event(started, EVENT_CAL_MAYBE, versions.size() - 1);
+
+    // Kind of access that the pulse met
+    performed_by = setup_at + (waits_before - 1) * PCLK_NS + period_ns + 0.1;
+    if (!done)
+      kind = ACCESS_UNDECIDED;
+    else if (ended_at < pulse_at)
+      kind = ACCESS_ENDED;
+    else if (pulse_at < setup_at + period_ns)
+      kind = ACCESS_WAITING;
+    else if (pulse_at >= performed_by)
+      kind = ACCESS_PERFORMED;
+    else
+      kind = ACCESS_UNDECIDED;
+    case (kind)
+      ACCESS_ENDED:     seen = "ended before the pulse";
+      ACCESS_WAITING:   seen = "waiting";
+      ACCESS_PERFORMED: seen = "performed";
+      default:          seen = write ? (effect ? "performed, by its effect" : "waiting, by its effect") : "undecided";
+    endcase
+    $display("rst_n pulse %0.1f ns after pclk edge %0d of a table %s: pslverr %0d, data %08x, word %08x, %0d wait cycles (%0d undisturbed), %s",
+             offset, edge_index, operation, error, rdata, word, waits, waits_before, seen);
+
+    // Outcome of that kind: an error with no effect, or a normal completion
+    what = $sformatf("table %s across a core reset pulse %0.1f ns after pclk edge %0d", operation, offset, edge_index);
+    if (!done) begin
+      fail($sformatf("%s abandoned", what));
+    end else if (write) begin
+      effect_wanted = kind == ACCESS_UNDECIDED ? effect : kind != ACCESS_WAITING;
+      if (effect && !effect_wanted)
+        fail($sformatf("%s took effect, although it was still waiting", what));
+      if (!effect && effect_wanted)
+        fail($sformatf("%s had no effect, although the core had performed it", what));
+      if (effect && error)
+        fail($sformatf("%s ended with pslverr, and took effect", what));
+      if (!effect && !error)
+        fail($sformatf("%s ended without pslverr, and had no effect", what));
+    end else begin
+      if (kind == ACCESS_WAITING && !error)
+        fail($sformatf("%s ended without pslverr, although it was still waiting", what));
+      if ((kind == ACCESS_ENDED || kind == ACCESS_PERFORMED) && error)
+        fail($sformatf("%s ended with pslverr, although the core had performed it", what));
+      if (error && rdata != 0)
+        fail($sformatf("%s returned %08x with pslverr", what, rdata));
+      if (!error && rdata != old_word)
+        fail($sformatf("%s returned %08x, expected %08x", what, rdata, old_word));
+    end
+  endtask
+
+  // Resets against the crossings: presetn swept over a configuration copy
+  // and over a table write, and short rst_n pulses over table accesses
+  task automatic run_cdc_resets();
+    int unsigned  data;
+    logic [31:0]  rdata;
+    bit           error;
+    bit           done;
+    int           waits;
+    int unsigned  old_value;
+    geometry_t    g;
+    int           ran;
+    int           committed;
+    int           started [2];
+    longint       written;
+    access_kind_t kind;
+    int           sure [2][2];
+    sure = '{'{0, 0}, '{0, 0}};
+    cal_read_back[8] = 1'b1;
+    for (int i = 20; i < 30; i++)
+      cal_read_back[i] = 1'b1;
     g = geometry_medium();
-    bring_up(g);
+    bring_up(g, 1'b1);
 
     // presetn from before the take to after the core's copy of a frame
     // start from idle: the frame runs on the whole committed snapshot or
@@ -1710,7 +1891,7 @@ module ldc_tb;
     // presetn swept over a table write: the word is written whole or not
     ran = 0;
     for (int trial = 0; trial < 10; trial++) begin
-      old_value = versions[$].cal[20 + trial];
+      old_value = cal_model(20 + trial);
       fork
         u_apb.access(1'b1, 12'(REG_CAL + 4 * (20 + trial)), old_value ^ 32'h5A5A_A5A5, rdata, error, done, waits);
         begin
@@ -1735,51 +1916,19 @@ module ldc_tb;
     if (ran == 0 || ran == 10)
       fail("the presetn sweep over a table write never split its outcomes");
 
-    // rst_n pulses of five cycles between two pclk edges, over table
-    // accesses served at once by the idle core. A write rewrites the word's
-    // value, since it may or may not take effect.
-    for (int k = 0; k < 12; k++) begin
-      realtime pulse_at;
-      realtime ended_at;
-      longint  started_at;
-      offset = 0.4 + 2.3 * (k % 3);
-      started_at = cycle;
-      fork
-        begin
-          u_apb.access(k % 2 == 1, 12'(REG_CAL + 4 * 8), versions[$].cal[8], rdata, error, done, waits);
-          ended_at = $realtime;
-        end
-        begin
-          pclocks(1 + k / 3);
-          #(offset);
-          pulse_at = $realtime;
-          rst_n = 1'b0;
-          clocks(5);
-          #(0.2);
-          rst_n = 1'b1;
-        end
-      join
-      if (k % 2 == 1 && done && !error)
-        record_write(REG_CAL + 4 * 8, versions[$].cal[8], started_at);
-      else if (k % 2 == 1)
-        add_event(started_at, EVENT_CAL_MAYBE, versions.size() - 1);
-      kind = k % 2 == 0 ? "read" : "write";
-      note = ended_at < pulse_at ? ", ended before the pulse" : "";
-      $display("rst_n pulse %0.1f ns after pclk edge %0d of a table %s: pslverr %0d, data %08x, %0d wait cycles%s",
-               offset, 1 + k / 3, kind, error, k % 2 == 0 ? rdata : 0, waits, note);
-      note = k % 2 == 0 && rdata != versions[$].cal[8] ? $sformatf(", data %08x instead of %08x", rdata, versions[$].cal[8]) : "";
-      if (!done)
-        fail("table access across a core reset pulse abandoned");
-      else if (ended_at < pulse_at)
-        ;
-      else if (!error)
-        fail($sformatf("table %s across a core reset pulse %0.1f ns after pclk edge %0d ended without pslverr%s",
-                       kind, offset, 1 + k / 3, note));
-      else if (k % 2 == 0 && rdata != 0)
-        fail($sformatf("table read across a core reset pulse returned %08x with pslverr", rdata));
-      wait_core_ready();
-      reg_check(REG_CAL + 4 * 8);
+    // rst_n pulses of five cycles over table accesses to the idle core,
+    // after pclk edges 1 to 6 of the access. The first point is tried with
+    // both kinds, since no other is surely met while waiting.
+    for (int k = 0; k < 19; k++) begin
+      int point;
+      point = k == 0 ? 0 : k - 1;
+      pulse_over_access(k % 2 == 1, 1 + point / 3, 0.4 + 2.3 * (point % 3), kind);
+      if (kind == ACCESS_WAITING || kind == ACCESS_PERFORMED)
+        sure[k % 2][kind == ACCESS_PERFORMED]++;
     end
+    if (sure[0][0] == 0 || sure[1][0] == 0 || sure[0][1] == 0 || sure[1][1] == 0)
+      fail($sformatf("the rst_n pulses met %0d and %0d waiting, %0d and %0d performed reads and writes, not at least one of each",
+                     sure[0][0], sure[1][0], sure[0][1], sure[1][1]));
 
     // Table and frames afterwards
     cal_write(8, versions[$].cal[8] + 16);
@@ -1787,7 +1936,7 @@ module ldc_tb;
     g = geometry_medium();
     configure(g);
     start();
-    wait_frames(2);
+    frames_then_stop(2);
     drain();
     final_check();
   endtask
@@ -1799,7 +1948,7 @@ module ldc_tb;
     u_sink1.ready_percent = 70;
     u_sink1.stall_max     = 60;
     start();
-    wait_frames(3);
+    frames_then_stop(3);
     u_sink0.ready_percent = 100;
     u_sink1.ready_percent = 100;
     u_sink1.stall_max     = 0;
@@ -1822,7 +1971,7 @@ module ldc_tb;
     bring_up(g);
     stream_gaze();
     start();
-    wait_frames(3);
+    frames_then_stop(3);
     drain();
     final_check();
     if (bursts_split == 0)
@@ -1884,7 +2033,7 @@ module ldc_tb;
       join
       reg_write(REG_SCALE, g.scale + fraction[i]);
       start();
-      wait_frames(1);
+      frames_then_stop(1);
       drain();
     end
 
@@ -1899,7 +2048,7 @@ module ldc_tb;
       u_gaze1.send(32'h7FFF_7FFF);
     join
     start();
-    wait_frames(1);
+    frames_then_stop(1);
     drain();
 
     // One planner interval per line, lens centred on the line. The interval
@@ -1934,11 +2083,11 @@ module ldc_tb;
     int cal [CAL_WORDS];
     g = geometry_small();
     g.out_h = 16;
-    bring_up(g);
+    bring_up(g, 1'b1);
     u_sink0.ready_percent = 90;
     u_sink0.stall_max     = 150;
     start();
-    wait_frames(3);
+    frames_then_stop(3);
     u_sink0.ready_percent = 100;
     u_sink0.stall_max     = 0;
     drain();
@@ -1949,11 +2098,11 @@ module ldc_tb;
     g.scale = 256 * 256;
     configure(g);
     cal_window(cal, 96 * 16, 4 * 16);
-    load_cal(cal);
+    load_cal(cal, 1'b1);
     u_axi.latency_min = 1;
     u_axi.latency_max = 1;
     start();
-    wait_frames(2);
+    frames_then_stop(2);
     drain();
     final_check();
   endtask
@@ -2101,7 +2250,7 @@ module ldc_tb;
     load_cal(wide);
     full = versions.size() - 1;
     commit();
-    wait_frames(2);
+    frames_then_stop(2);
     for (int e = 0; e < 2; e++)
       if (!frame_log[e][frames_done[e] - 1].fitted || frame_log[e][frames_done[e] - 1].fit_low < full)
         fail($sformatf("eye %0d frame %0d did not fit the wide table", e, frames_done[e]));
@@ -2130,10 +2279,11 @@ module ldc_tb;
     // Zero table: every coefficient is zero
     for (int i = 0; i < CAL_WORDS; i++)
       cal[i] = 0;
-    load_cal(cal);
+    cal_read_back[100] = 1'b1;
+    load_cal(cal, 1'b1);
     configure(g);
     start();
-    wait_frames(1);
+    frames_then_stop(1);
     drain();
     final_check();
 
@@ -2162,7 +2312,7 @@ module ldc_tb;
       fail($sformatf("LAT_MAX %0d after core reset", data));
     reg_check(REG_CAL + 4 * 100);
     start();
-    wait_frames(1);
+    frames_then_stop(1);
     drain();
     final_check();
   endtask
@@ -2176,8 +2326,11 @@ module ldc_tb;
     v = new();
     for (int i = 0; i < REG_WORDS; i++)
       v.regs[i] = reg_reset_value(4 * i) & reg_field_mask(4 * i);
-    for (int i = 0; i < CAL_WORDS; i++)
-      v.cal[i] = 0;
+    for (int i = 0; i < CAL_WORDS; i++) begin
+      v.cal[i]         = 0;
+      cal_written[i]   = 1'b0;
+      cal_read_back[i] = 1'b0;
+    end
     v.cycle = 0;
     versions.push_back(v);
     for (int e = 0; e < 2; e++) begin

@@ -27,6 +27,9 @@ module ldc_tb_apb (
   // bench's updates of the same edge, so they must not change at the edge.
   localparam real HOLD_NS = 1.0;
 
+  // pclk edge at which the last transfer completed or was abandoned
+  realtime ended_at = 0.0;
+
   // One transfer; abandoned (done low) when presetn falls before it completes
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit error, output bit done, output int waits);
@@ -58,6 +61,7 @@ module ldc_tb_apb (
       if (waits == 5000)
         break;
     end
+    ended_at = $realtime;
     #(HOLD_NS);
     psel    <= 1'b0;
     penable <= 1'b0;
