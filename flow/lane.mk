@@ -4,8 +4,10 @@
 
 LANE_BUILD   := $(LDC_ROOT)/build/flow/ldc_lane
 LANE_RESULTS := $(LANE_BUILD)/results/asap7/ldc_lane/base
-# The routed lane as the ECO rounds leave it
-LANE_FINAL_VARIANT ?= eco2
+# The routed lane that sign-off and the top take. The ECO rounds below stay
+# as targets; in run lane_07 the first round stopped on a pin without access
+# point (DRT-1231), so the routed base database is the final one.
+LANE_FINAL_VARIANT ?= base
 LANE_FINAL   := $(LANE_BUILD)/results/asap7/ldc_lane/$(LANE_FINAL_VARIANT)
 LANE_RTL     ?= $(call design_files,ldc_lane)
 LDC_VARS_ldc_lane = LANE_RTL="$(LANE_RTL)"

@@ -10,13 +10,10 @@
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-lane signoff-top
-# The lane takes two ECO rounds on its routed database: the first from the
-# flow's extraction, the second from the sign-off run's extraction of the
-# first.
+# The ECO rounds (lane-eco, then lane-eco2 from the sign-off extraction of
+# the first) are not in the chain while the first stops on DRT-1231 on the
+# routed lane; sign-off takes the flow's routed database.
 signoff-lane: lane-final
-	$(MAKE) lane-eco
-	-signoff run signoff/ldc_lane.toml -D variant=eco --only parasitics --out $(SIGNOFF_OUT)/ldc_lane_eco
-	$(MAKE) lane-eco2
 	signoff run signoff/ldc_lane.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/ldc_lane
 
 signoff-top: lane-views top-final

@@ -78,3 +78,24 @@ top-route: top-grt
 
 top-final: top-route
 	$(call orfs,ldc_top,$(DONT_USE_PLACE),finish)
+
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+# As for the lane: a round starts from another variant's routed database
+# and, after a sign-off run, reads that run's extraction of each corner.
+TOP_FINAL_VARIANT ?= eco
+TOP_ECO_FROM      ?= base
+TOP_ECO_VARIANT   ?= eco
+TOP_ECO_SPEF      ?=
+TOP_ECO_RESULTS    = $(TOP_BUILD)/results/asap7/ldc_top/$(TOP_ECO_VARIANT)
+
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(call orfs,ldc_top,$(DONT_USE_PLACE),FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(LDC_ROOT)/flow/rules/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco LDC_ECO_SOURCE=../$(TOP_ECO_FROM) \
+	  LDC_ECO_SPEF_SLOW=$(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef) \
+	  LDC_ECO_SPEF_FAST=$(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/FF.spef))
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(call orfs,ldc_top,$(DONT_USE_PLACE),FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds)

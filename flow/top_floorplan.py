@@ -27,8 +27,10 @@ SPINE = 50.0
 SPINE_DENSITY = 0.55
 ROUTED_GROWTH = 1.16
 LANE_CHANNEL = 10.0
-STAGING_CHANNEL = 10.0
-STAGING_FROM_NORTH = 12.0
+# The staging channel holds both buffers' pin edges. At 10 um, with 12 um
+# to the north edge, global routing overflowed at its north mouth.
+STAGING_CHANNEL = 14.0
+STAGING_FROM_NORTH = 16.0
 MACRO_HALO = 1.08
 # Lane origins sit on a common multiple of the row height (0.27 um) and the
 # M4 track pitch (0.048 um), so that the lanes' M4 pins lie on the top's

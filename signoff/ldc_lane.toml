@@ -4,9 +4,10 @@
 include = "signoff/ldc_lane.limits.toml"
 design  = "designs/ldc_lane.json"
 
-# The routed lane is the last ECO round's variant.
+# The routed lane is the flow's base variant; an ECO round's variant can be
+# named with -D variant=NAME.
 [vars]
-variant = "eco2"
+variant = "base"
 
 [files]
 synth = "build/flow/ldc_lane/results/asap7/ldc_lane/base/1_2_yosys.v"

@@ -1,0 +1,75 @@
+.. ============================================================================
+.. top_06_merges_and_staging.rst : top placed and taken through the tree
+.. ============================================================================
+
+Top runs 06 to 08: pixel ready, merge region and staging channel
+=================================================================
+
+Runs 06 to 08 placed the top on the 2.16 um lane grid of run 05's fix, with
+the routed lane's views, and built its tree with clock wires estimated on
+M5 (``flow/rules/pre_cts.tcl``), as the routed trunks are.
+
+Pixel ready
+-----------
+
+In run 05 the pixel ready inputs drove the merges' buffer pointers and
+latency monitors (-135 ps after the tree). The merge now has a skid
+register behind its output register, so ``pixE_ready`` selects only what
+the output register loads. Run 06 (RTL of e645ca7 without the stride
+register, no merge region) placed at -3.4 ps, but after the tree the worst
+endpoints were again the pixel data registers of eye 0::
+
+  -43.5    7 pix0_ready    u_merge0.pix_data[29]$_SDFFE_PN0P_/D
+
+     1   30.4   79.0  102.0 1192.2 v pix0_ready (in)
+
+Eye 0's merge had been placed half way up the spine (y 153 to 188 um),
+150 um from its ports on the south edge, and the port's own wire took
+102 ps. The floorplan generator now writes an inclusive region that holds
+both merges at the spine's south end (21.6 um deep, 1,612 cells). Run 07
+(e645ca7) also registers the fetch stride beside its row adder, which
+changes only with the configuration copy, at least seven cycles before the
+planners start a frame.
+
+Stage reports
+-------------
+
+The stage report (``make top-report``) reads the sign-off SDC with the tree
+built; from the tree on it also estimates clock wires on M5, as the flow
+does. Read with the platform's clock wire estimate, the same run 06
+database gave -59.2 ps and a hold miss of -49.0 ps at the lane outputs,
+because the top's register tree then arrives later.
+
+Global routing, run 07
+----------------------
+
+Global routing of run 07 ended with 38 overflows, all at the north mouth of
+the 10 um channel between the two staging buffers, whose pin edges face
+each other there::
+
+  violation type: Horizontal congestion
+    comment: capacity:22 usage:24 overflow:2
+    bbox = (249.6600, 300.3900) - (250.2300, 300.9600) on Layer -
+
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Run 08 widens the channel to 14 um and moves the buffers 16 um from the
+north edge (12 before).
+
+==================================  ==============  ==============  ==============
+Figure                              Run 05          Run 06          Run 07
+==================================  ==============  ==============  ==============
+Placed setup WNS, slow (ps)         -63.3 (run 04)  -3.4            -5.0
+Placed setup TNS, slow (ns)         -5.9 (run 04)   -0.014          -0.020
+Tree setup WNS, slow (ps)           -135.0          -43.5           -37.0
+Tree setup TNS, slow (ns)           -73.2           -3.1            -0.55
+Tree hold WNS, fast (ps)            +10.5           +10.1           +7.6
+Hold buffers at the tree            11,535          7,941           9,202
+Global route                        pin access      not completed   38 overflows
+==================================  ==============  ==============  ==============
+
+Placed figures follow a setup repair of the legal placement
+(``make top-repair``). Run 07's worst placed endpoint is in the fill
+broadcaster (-5.0 ps, ``rd_mod3``); after the tree it is the core reset
+into a coefficient clock gate's enable (-37.0 ps), whose clock pin is early,
+followed by ``pix1_ready`` (-17.5 ps).
