@@ -99,3 +99,8 @@ top-eco:
 	  LDC_ECO_SPEF_FAST=$(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/FF.spef))
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(call orfs,ldc_top,$(DONT_USE_PLACE),FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds)
+
+# Memories placed off the M4 pitch (run top_09) moved onto it before routing
+.PHONY: top-memory-tracks
+top-memory-tracks:
+	$(OPENROAD) -python -exit flow/top/memory_tracks.py $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.odb

@@ -71,6 +71,10 @@ def main(synth_odb, out_dir):
         site = site or lib.findSite(SITE_NAME)
     site_w = site.getWidth() / dbu
     row_h = site.getHeight() / dbu
+    m4 = db.getTech().findLayer("M4")
+    if m4 is None:
+        raise SystemExit("no layer M4")
+    m4_pitch = m4.getPitch() / dbu
 
     by_master = {}
     cell_area = 0.0
@@ -132,13 +136,16 @@ def main(synth_odb, out_dir):
     # shared channel on the spine's centre line, where the AXI write and the
     # broadcaster read logic sits. The calibration table stands at mid height
     # beside the fitter, pins facing west towards the APB entry.
-    top_y = snap(y0 + core_h - STAGING_FROM_NORTH - staging_h, row_h)
+    # The memories' pins are M4 shapes on their own 48 nm grid, so each
+    # memory's origin sits on a multiple of the M4 pitch. Off it by 12 nm,
+    # the staging buffers' pins had no route in detailed routing (DRT-0255).
+    top_y = snap(y0 + core_h - STAGING_FROM_NORTH - staging_h, m4_pitch)
     west_x = snap(spine_center - STAGING_CHANNEL / 2 - staging_w, site_w)
     east_x = snap_up(spine_center + STAGING_CHANNEL / 2, site_w)
     placements.append((staging[0].getName(), west_x, top_y, "MY"))
     placements.append((staging[1].getName(), east_x, top_y, "R0"))
     table_x = snap_up(spine_center + STAGING_CHANNEL / 2, site_w)
-    table_y = snap(y0 + core_h / 2 - table_h / 2, row_h)
+    table_y = snap(y0 + core_h / 2 - table_h / 2, m4_pitch)
     placements.append((table[0].getName(), table_x, table_y, "R0"))
 
     # ------------------------------------------------------------------------

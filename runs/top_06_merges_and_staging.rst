@@ -53,20 +53,45 @@ each other there::
 
   [ERROR GRT-0116] Global routing finished with congestion.
 
-Run 08 widens the channel to 14 um and moves the buffers 16 um from the
-north edge (12 before).
+Run 08 widened the channel to 14 um and moved the buffers 16 um from the
+north edge (12 before). It was stopped after placement: the lane had been
+routed again meanwhile (run lane_07), its pins had moved, and the top's
+database keeps the lane's LEF from the floorplan on. Run 09 is the same
+floorplan (flow of c512e9f, RTL of e645ca7) with the new lane's views, from
+synthesis on. Its global route
+had no overflow at 26.4% of the resources (M7 2.5%, with a third of its
+tracks reserved).
 
-==================================  ==============  ==============  ==============
-Figure                              Run 05          Run 06          Run 07
-==================================  ==============  ==============  ==============
-Placed setup WNS, slow (ps)         -63.3 (run 04)  -3.4            -5.0
-Placed setup TNS, slow (ns)         -5.9 (run 04)   -0.014          -0.020
-Tree setup WNS, slow (ps)           -135.0          -43.5           -37.0
-Tree setup TNS, slow (ns)           -73.2           -3.1            -0.55
-Tree hold WNS, fast (ps)            +10.5           +10.1           +7.6
-Hold buffers at the tree            11,535          7,941           9,202
-Global route                        pin access      not completed   38 overflows
-==================================  ==============  ==============  ==============
+Run 09
+------
+
+Run 09's placement read -99.8 ps after the setup repair, on the fetch
+unit's slot allocation (20 cells) and the core reset into the merges, which
+now stand at the spine's south end. The repair after the tree recovered
+both::
+
+  -24.9   12 u_core_reset_sync.rst_out_n$_DFF_PN0_/QN   u_frame_ctrl.g_coef[0].u_coef_gate.u_icg/ENA
+   -7.9    7 pix0_ready                                u_merge0.pix_data[24]$_SDFFE_PN0P_/D
+
+At global routing, with the routing's parasitics, the AXI read data inputs
+lead (410 ps of input budget)::
+
+  -36.8   12 m_axi_rdata[67]    u_axi_master.wdata_q[67]$_SDFF_PP0_/D
+
+The table compares the runs' stage reports.
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              Run 05          Run 06          Run 07          Run 09
+==================================  ==============  ==============  ==============  ==============
+Placed setup WNS, slow (ps)         -63.3 (run 04)  -3.4            -5.0            -99.8
+Placed setup TNS, slow (ns)         -5.9 (run 04)   -0.014          -0.020          -7.1
+Tree setup WNS, slow (ps)           -135.0          -43.5           -37.0           -24.9
+Tree setup TNS, slow (ns)           -73.2           -3.1            -0.55           -0.033
+Tree hold WNS, fast (ps)            +10.5           +10.1           +7.6            +6.5
+Hold buffers at the tree            11,535          7,941           9,202           4,378
+Global route                        pin access      not completed   38 overflows    no overflow
+Global route setup / hold (ps)      not reached     not reached     not reached     -36.8 / +4.2
+==================================  ==============  ==============  ==============  ==============
 
 Placed figures follow a setup repair of the legal placement
 (``make top-repair``). Run 07's worst placed endpoint is in the fill
