@@ -78,6 +78,20 @@ lead (410 ps of input budget)::
 
   -36.8   12 m_axi_rdata[67]    u_axi_master.wdata_q[67]$_SDFF_PP0_/D
 
+Detailed routing of run 09 stopped after nine minutes on nets into the
+west staging buffer's pins::
+
+  [WARNING DRT-0418] Term u_broadcaster0.u_staging.u_macro/rd_out[0] has no pins on routing grid
+  [ERROR DRT-0255] Maze Route cannot find path of net net1693 in worker of routeBox ( 247380 255360 ) ( 251370 259350 ).
+
+The memories' M4 pins lie on a 48 nm grid from their own origin, and the
+floorplan generator had put both staging buffers at y = 202.500 um and the
+table at 130.680 um, 12 nm and 24 nm off the top's M4 tracks. The generator
+now snaps them to the M4 pitch. For run 09, ``flow/top/memory_tracks.py``
+moved the three memories onto the pitch in the global-route database
+(``make top-memory-tracks``), with the 1,424 M4 to M5 vias of their grid,
+and detailed routing ran again from there.
+
 The table compares the runs' stage reports.
 
 ==================================  ==============  ==============  ==============  ==============

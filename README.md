@@ -10,60 +10,71 @@ holds the AXI4 read master, the fetch planners and fill broadcasters, the
 fitter with its calibration table, the APB registers and the merge onto two
 pixel streams. The design is built for ASAP7 with OpenROAD-flow-scripts.
 
-![Routed lane](runs/lane_06_routed.png)
+![Routed lane](runs/lane_07_routed.png)
 
-The picture is the routed lane of run `lane_06`: the eight tile-cache banks
+The picture is the routed lane of run `lane_07`: the eight tile-cache banks
 stand in two groups in the west half, each pair of columns facing a shared
 channel, and the map and filter pipeline fills the east half up to the port
-edge that faces the spine. The top after its clock tree (run `top_05`) is
-in `runs/top_05_tree.png`.
+edge that faces the spine. The placed top of run `top_07` is in
+`runs/top_07_placed.png`: the four lanes around the spine, the staging
+buffers at its north end and the merges at its south end.
 
 **Status: not signed off.** The specification, models, RTL and bench are
-complete, and the bench passes at both levels. The lane has been taken to
-GDS and through two ECO rounds, and a whole `signoff run` of it has been
-recorded; it fails on a few timing endpoints, 13 slew pins, four M4 spacing
-errors between stacked banks and its share of the IR drop. The top has its
-clock tree, but its global routing stopped on a pin-access error at the
-lanes, whose cause is fixed in the floorplan generator and not yet run. No
-top GDS exists, and RTL freeze is not declared.
+complete. Ten of the bench's twelve runs pass; two fail as listed misses, the
+steepest lines' issue rate and a table write that ends with an error though
+it took effect when a short core reset meets it. RTL freeze is declared at
+commit e645ca7, the RTL of both routed levels; the one change already known
+to follow is the handshake fix behind the second miss (review row R22). The
+lane is routed clean (DRC and LVS pass) and its whole `signoff run` is
+recorded; it fails on 2 ps of setup and hold, 67 slew pins and two port
+registers' skew, because its ECO round stopped in detailed routing, and on
+the VSS drop. The top is placed and routed globally without overflow; its
+detailed routing, started again after the spine memories were moved onto the M4 tracks, was down to 9 violations when this revision was written and has no GDS yet. No sign-off run of the top exists yet.
 
 ## Targets and measured results
 
 Figures come from the run and commit named in the last column; each run's
-record is under `runs/` and its row in `runs/runs.csv`. Timing is at the slow corner with 5% OCV and 27 ps of setup
-uncertainty. Bench figures are from the sign-off command's bench check on
-commit 796ebee. Figures that pass through the banks' typical-only
-timing and power views are estimates.
+record is under `runs/` and its row in `runs/runs.csv`. Timing is at the
+slow corner with 5% OCV and 27 ps of setup uncertainty. Bench figures are
+from the sign-off command's bench check on commit 9d2cf86. Figures that pass
+through the banks' typical-only timing and power views are estimates.
 
 | Target | Requirement | Measured | State | Source |
 |---|---|---|---|---|
-| Sustained issue rate, 16 mid-frame lines | at least 95% | 95.29% | met (small margin) | bench `workload`, commit 796ebee |
-| Issue rate, 16 lines at the top edge | reported | 99.90% | reported | bench `top_edge`, commit 796ebee |
-| Issue rate, steepest lines, 768 x 768 buffers | at least 95% | 61.14% | open: the fill of tall segments limits these lines too (listed miss) | bench `top_edge`, commit 796ebee |
-| Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit 796ebee |
-| Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 (fill-limited) | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (796ebee) |
-| Core clock, lane, routed | 909 ps | -4.8 ps before the ECO rounds, +4.2 ps after them; hold +7.2 ps at FF | open | run `lane_06` (RTL 3df33e4, flow bed7efe) |
-| Core clock, top | 909 ps | -135.0 ps after the tree (TNS -73 ns), placement -63.3 ps | open | runs `top_04` (73911f8), `top_05` (87bff34) |
-| Lane size | 28,000 cells | 64,872 cells at synthesis, `FRAC_W` 16 | over the estimate | run `lane_05` (3df33e4) |
+| Sustained issue rate, 16 mid-frame lines | at least 95% | 95.29% | met (small margin) | bench `workload`, commit 9d2cf86 |
+| Issue rate, 16 lines at the top edge | reported | 99.90% | reported | bench `top_edge`, commit 9d2cf86 |
+| Issue rate, steepest lines, 768 x 768 buffers | at least 95% | 61.14% | open: the fill of tall segments limits these lines too (listed miss) | bench `top_edge`, commit 9d2cf86 |
+| Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit 9d2cf86 |
+| Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 (fill-limited) | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (9d2cf86) |
+| Core clock, lane, routed | 909 ps | setup -2.2 ps, hold -2.3 ps (sign-off, routed, no ECO round) | open | run `lane_07` (RTL 3df33e4, flow e645ca7), `runs/signoff.csv` |
+| Core clock, top | 909 ps | placed -5.0 ps (run `top_07`); after the tree -24.9 ps, global route -36.8 ps (run `top_09`); detailed routing not finished | open | runs `top_07` and `top_09` (RTL e645ca7, flow c512e9f) |
+| Lane size | 28,000 cells | 64,864 cells at synthesis, `FRAC_W` 16 | over the estimate | run `lane_07` (3df33e4) |
 | Top size | 15,000 cells | 71,244 cells at synthesis with buffers | over the estimate and the size bar | run `top_05` (87bff34) |
-| Lane utilization, routed | 52% | 52.6% | met | run `lane_06` (bed7efe) |
-| SLVT share | at most 28% of cells | lane 11.2% routed, top 11.3% placed | met | runs `lane_06` (bed7efe), `top_05` (87bff34) |
-| Clock skew, lane | 100 ps | 111.4 ps slow, 89.4 ps fast (83.6 ps among flops; the banks are early) | open | run `lane_06` (bed7efe) |
-| Insertion delay, lane | 600 ps | 382.2 ps slow | met in the lane; the top is not routed | run `lane_06` (bed7efe) |
-| Static IR drop, lane | 0.5% of the 3% | 1.18% VDD, 1.14% VSS (before the second ECO round) | open (local, at the tree's delay buffers) | run `lane_06` (bed7efe), `runs/signoff.csv` |
-| Clock trunks on M5 and above | held | 366.6 um of trunk wire on M2 to M4 in the lane | open | run `lane_06` (bed7efe) |
-| Padding | one site each side | 0 of 7,996 padded cells without it (lane) | met in the lane | run `lane_06` (bed7efe) |
-| M7 reserve on the top | a third free | all reserved tracks free at placement; not routed | open | run `top_05` (87bff34) |
-| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops pass on the routed netlist; top: 9 chains pass at placement | met at the lane | `make scan-shift-lane` on `lane_06` after the ECO rounds (91ed34f); top on the placement of `top_04` |
-| Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck`, commit 8ccc75d |
-| Mutants | 26 of 30 and 14 of 20 in control | top 28 of 30 and 15 of 20, lane 30 of 30 and 20 of 20, over the ten passing runs | not judged by the committed configuration while two runs fail | bench of commit 796ebee, with a configuration that leaves the two failing runs out |
-| Coverage | 90% of lines and branches | top 98.9% lines, 96.8% branches; lane 100% and 99.0%, over the ten passing runs | not judged by the committed configuration while two runs fail | as for mutants |
-| Bench run time | 40 s for all runs | 134 s for the twelve runs on a loaded machine (93 s for the first ten) | open | sign-off bench check, commit 796ebee |
-| Sign-off | SIGNOFF PASS at every level | lane: whole run recorded, SIGNOFF FAIL on the first ECO round's database; top: not run | open | lane run recorded at c7b2b66 in `runs/signoff.csv`; `signoff/pending` |
+| Lane utilization, routed | 52% | 52.5% | met | run `lane_07` (e645ca7) |
+| SLVT share | at most 28% of cells | lane 11.4% routed, top 11.3% placed (run `top_05`) | met | run `lane_07` (e645ca7) |
+| Clock skew, lane | 100 ps | 98.7 ps slow, 85.1 ps fast | met | run `lane_07` (e645ca7) |
+| Insertion delay | 600 ps | lane 372.3 ps slow; flat through the top not measured on a routed top | met in the lane | run `lane_07` (e645ca7) |
+| Static IR drop, lane | 0.5% of the 3% | VDD 0.48%, VSS 0.99% (the rail beside a bank's grid halo) | open (VSS) | run `lane_07`, `runs/signoff.csv` |
+| Clock trunks on M5 and above | held | 202.3 um of trunk wire on M2 to M4 in the lane | open | run `lane_07` (e645ca7) |
+| Padding | one site each side | 0 of 7,996 padded cells without it (lane) | met in the lane | run `lane_07` (e645ca7) |
+| M7 reserve on the top | a third free | M7 use 2.5% of the global route's resources with every third track blocked; not measured on routing | open | run `top_09` |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops pass on the routed netlist; top: 9 chains passed at placement (run `top_04`) | met at the lane | `make scan-shift-lane` on `lane_07` (fa889ac) |
+| Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of e645ca7 |
+| Mutants | 26 of 30 and 14 of 20 in control | top 28 of 30 and 15 of 20, lane 30 of 30 and 20 of 20, over the ten runs that passed then | not judged by the committed configuration while two runs fail | bench of commit 796ebee, with a configuration that left the failing runs out |
+| Coverage | 90% of lines and branches | top 98.9% lines, 96.8% branches; lane 100% and 99.0%, over the ten runs that passed then | not judged by the committed configuration while two runs fail | as for mutants |
+| Bench run time | 40 s for all runs | 94 s for the twelve runs (656,730 simulated cycles, 18.8% fewer than before) | open: the two figure runs alone take about 34 s | sign-off bench check, commit 9d2cf86 |
+| Sign-off | SIGNOFF PASS at every level | lane: whole run recorded, SIGNOFF FAIL (18 checks pass; fails routing on a stale pending row, slack, clocks, electrical; open bench, coverage, mutants, gatesim, ir); top: not run | open | lane run recorded at c512e9f in `runs/signoff.csv`; `signoff/pending` |
 
 Both levels are well above the requirements' size estimates with their
 function complete; `FRAC_W` is at its smallest accepted value. Open items
 stand in `signoff/pending` with their figures.
+
+## RTL freeze
+
+The RTL is frozen at commit e645ca7, the RTL of the routed lane and top.
+A later change needs a reason from a report, a review or a failing test.
+One is known: the table access handshake must keep its acknowledge through
+a short core reset (review row R22, bench run `cdc_resets`).
 
 ## Repository
 
@@ -107,7 +118,9 @@ machine, most of it in the lane's detailed placement.
 | `make model` | the Murphi models and the reference-vector check (outside CI) |
 | `make lane-legal lane-repair` | the lane through legal placement and a setup repair |
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global and detailed routing, and GDS |
-| `make lane-eco`, `make lane-eco2` | the two ECO rounds on the routed lane |
+| `make lane-eco`, `make lane-eco2` | the two ECO rounds on the routed lane (out of the sign-off chain while the first stops on DRT-1231) |
+| `make top-eco` | an ECO round on the routed top |
+| `make top-memory-tracks` | moves spine memories placed off the M4 pitch onto it in a global-route database (run `top_09`) |
 | `make lane-abstract` | the lane's LEF and Liberty, one corner a session |
 | `make top-legal top-repair` | the top through legal placement and a setup repair |
 | `make top-cts top-grt top-route top-final` | the top's clock tree, routing and GDS |
