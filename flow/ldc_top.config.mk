@@ -107,4 +107,5 @@ export PRE_CTS_TCL         = $(LDC_ROOT)/flow/rules/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(LDC_ROOT)/flow/rules/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LDC_ROOT)/flow/rules/pre_route.tcl
+export PRE_FINAL_REPORT_TCL = $(LDC_ROOT)/flow/top/pre_final_report.tcl
 export LDC_CLOCK_LAYERS    = M5-M7

@@ -92,6 +92,31 @@ moved the three memories onto the pitch in the global-route database
 (``make top-memory-tracks``), with the 1,424 M4 to M5 vias of their grid,
 and detailed routing ran again from there.
 
+Detailed routing then took 88 minutes at eight threads (27.6 GB) and ended
+with two violations, both at the west edge between the ``pclk`` pin and
+neighbouring gaze data pins on M6::
+
+  violation type: Metal Spacing
+    srcs: net:pclk net:gaze0_data[26]
+    bbox = (0.0000, 151.4560) - (0.2270, 151.4880) on Layer M6
+
+The GDS merge took the routed lane's GDS (no empty cell but the memories').
+The flow's final report first stopped on the mesh layers' missing
+resistance (PSM-0021); ``flow/top/pre_final_report.tcl`` now sets it.
+
+``signoff run --only parasitics,slack,clocks,electrical`` on the routed
+top (not the whole run, and not recorded) read::
+
+  fail setup/func/SS: -0.061736 ns (at least 0), m_axi_rdata[67] to u_axi_master.wdata_q[67]$_SDFF_PP0_/D; 96 of 24161 endpoints miss, by 1.515 ns in all
+  fail hold/func/SS: -0.028096 ns (at least 0), scan_in[4] to u_broadcaster1.credit_b[16]$_SDFF_PN0_/SI; 1 of 24148 endpoints miss
+  fail slew/func/SS: 78 pins over; worst _070733_/Y 0.4222 ns (at most 0.32)
+
+The own checks on the routed top: no padded cell without a free site
+(9,974 cells), all 2,652 reserved M7 tracks free (97.6% of all M7 tracks
+free of signal and clock wiring), 162.8 um of clock trunk wire on M2 to M4
+beyond pin access (fail), and an SLVT share of 11.7% at the top and 11.4%
+over the chip (379,097 cells).
+
 The table compares the runs' stage reports.
 
 ==================================  ==============  ==============  ==============  ==============
@@ -105,6 +130,8 @@ Tree hold WNS, fast (ps)            +10.5           +10.1           +7.6        
 Hold buffers at the tree            11,535          7,941           9,202           4,378
 Global route                        pin access      not completed   38 overflows    no overflow
 Global route setup / hold (ps)      not reached     not reached     not reached     -36.8 / +4.2
+Routed setup / hold, sign-off (ps)  not reached     not reached     not reached     -61.7 / -28.1
+Route DRC                           not reached     not reached     not reached     2 (M6 spacing)
 ==================================  ==============  ==============  ==============  ==============
 
 Placed figures follow a setup repair of the legal placement
@@ -112,3 +139,9 @@ Placed figures follow a setup repair of the legal placement
 broadcaster (-5.0 ps, ``rd_mod3``); after the tree it is the core reset
 into a coefficient clock gate's enable (-37.0 ps), whose clock pin is early,
 followed by ``pix1_ready`` (-17.5 ps).
+
+Not run on the routed top: the whole sign-off run, an ECO round, the scan
+shift simulation of its netlist and sign-off's drop analysis at the bumps.
+The flow's own final report read a drop of 16.2% and 14.5% with its own
+feeds, which are not the bump sources that sign-off uses; it is not taken
+as a figure.

@@ -28,8 +28,10 @@ to follow is the handshake fix behind the second miss (review row R22). The
 lane is routed clean (DRC and LVS pass) and its whole `signoff run` is
 recorded; it fails on 2 ps of setup and hold, 67 slew pins and two port
 registers' skew, because its ECO round stopped in detailed routing, and on
-the VSS drop. The top is placed and routed globally without overflow; its
-detailed routing, started again after the spine memories were moved onto the M4 tracks, was down to 9 violations when this revision was written and has no GDS yet. No sign-off run of the top exists yet.
+the VSS drop. The top (run `top_09`) is routed to GDS with two M6 spacing violations at
+a pin edge; sign-off's timing checks on it read -61.7 ps of setup (96
+endpoints, at the AXI read data inputs), one hold miss of 28 ps on a scan
+input and 78 slew pins. No whole sign-off run of the top exists yet.
 
 ## Targets and measured results
 
@@ -47,17 +49,17 @@ through the banks' typical-only timing and power views are estimates.
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit 9d2cf86 |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 (fill-limited) | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (9d2cf86) |
 | Core clock, lane, routed | 909 ps | setup -2.2 ps, hold -2.3 ps (sign-off, routed, no ECO round) | open | run `lane_07` (RTL 3df33e4, flow e645ca7), `runs/signoff.csv` |
-| Core clock, top | 909 ps | placed -5.0 ps (run `top_07`); after the tree -24.9 ps, global route -36.8 ps (run `top_09`); detailed routing not finished | open | runs `top_07` and `top_09` (RTL e645ca7, flow c512e9f) |
+| Core clock, top | 909 ps | placed -5.0 ps (run `top_07`); after the tree -24.9 ps, global route -36.8 ps (run `top_09`); routed -61.7 ps setup (96 endpoints), hold -28.1 ps (one scan input), sign-off's timing checks | open | runs `top_07` and `top_09` (RTL e645ca7, flow c512e9f, memories moved by the script of fa889ac) |
 | Lane size | 28,000 cells | 64,864 cells at synthesis, `FRAC_W` 16 | over the estimate | run `lane_07` (3df33e4) |
 | Top size | 15,000 cells | 71,244 cells at synthesis with buffers | over the estimate and the size bar | run `top_05` (87bff34) |
 | Lane utilization, routed | 52% | 52.5% | met | run `lane_07` (e645ca7) |
-| SLVT share | at most 28% of cells | lane 11.4% routed, top 11.3% placed (run `top_05`) | met | run `lane_07` (e645ca7) |
+| SLVT share | at most 28% of cells | lane 11.4%, top 11.7%, chip 11.4% of 379,097 cells, routed | met | runs `lane_07` (e645ca7) and `top_09` (c512e9f) |
 | Clock skew, lane | 100 ps | 98.7 ps slow, 85.1 ps fast | met | run `lane_07` (e645ca7) |
 | Insertion delay | 600 ps | lane 372.3 ps slow; flat through the top not measured on a routed top | met in the lane | run `lane_07` (e645ca7) |
 | Static IR drop, lane | 0.5% of the 3% | VDD 0.48%, VSS 0.99% (the rail beside a bank's grid halo) | open (VSS) | run `lane_07`, `runs/signoff.csv` |
-| Clock trunks on M5 and above | held | 202.3 um of trunk wire on M2 to M4 in the lane | open | run `lane_07` (e645ca7) |
-| Padding | one site each side | 0 of 7,996 padded cells without it (lane) | met in the lane | run `lane_07` (e645ca7) |
-| M7 reserve on the top | a third free | M7 use 2.5% of the global route's resources with every third track blocked; not measured on routing | open | run `top_09` |
+| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 202.3 um in the lane, 162.8 um in the top | open | runs `lane_07` (e645ca7), `top_09` (c512e9f) |
+| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,974 in the top | met | runs `lane_07` (e645ca7), `top_09` (c512e9f) |
+| M7 reserve on the top | a third free | all 2,652 reserved tracks free; 97.6% of all M7 tracks free of signal and clock wiring | met | run `top_09` (c512e9f) |
 | Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops pass on the routed netlist; top: 9 chains passed at placement (run `top_04`) | met at the lane | `make scan-shift-lane` on `lane_07` (fa889ac) |
 | Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of e645ca7 |
 | Mutants | 26 of 30 and 14 of 20 in control | top 28 of 30 and 15 of 20, lane 30 of 30 and 20 of 20, over the ten runs that passed then | not judged by the committed configuration while two runs fail | bench of commit 796ebee, with a configuration that left the failing runs out |
