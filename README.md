@@ -17,7 +17,8 @@ stand in two groups in the west half, each pair of columns facing a shared
 channel, and the map and filter pipeline fills the east half up to the port
 edge that faces the spine. The placed top of run `top_07` is in
 `runs/top_07_placed.png`: the four lanes around the spine, the staging
-buffers at its north end and the merges at its south end.
+buffers at its north end and the merges at its south end. The routed top of
+run `top_09` is in `runs/top_09_routed.png`.
 
 **Status: not signed off.** The specification, models, RTL and bench are
 complete. Ten of the bench's twelve runs pass; two fail as listed misses, the
@@ -55,7 +56,7 @@ through the banks' typical-only timing and power views are estimates.
 | Lane utilization, routed | 52% | 52.5% | met | run `lane_07` (e645ca7) |
 | SLVT share | at most 28% of cells | lane 11.4%, top 11.7%, chip 11.4% of 379,097 cells, routed | met | runs `lane_07` (e645ca7) and `top_09` (c512e9f) |
 | Clock skew, lane | 100 ps | 98.7 ps slow, 85.1 ps fast | met | run `lane_07` (e645ca7) |
-| Insertion delay | 600 ps | lane 372.3 ps slow; flat through the top not measured on a routed top | met in the lane | run `lane_07` (e645ca7) |
+| Insertion delay and skew, flat | 600 ps and 100 ps | lane alone 372.3 ps and 98.7 ps slow; flat through the routed top 657.9 ps and 196.7 ps slow (setup -29.6 ps, hold -72.0 ps flat) | open at the top | runs `lane_07` (e645ca7), `top_09` (c512e9f), `make flat-sta-top` |
 | Static IR drop, lane | 0.5% of the 3% | VDD 0.48%, VSS 0.99% (the rail beside a bank's grid halo) | open (VSS) | run `lane_07`, `runs/signoff.csv` |
 | Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 202.3 um in the lane, 162.8 um in the top | open | runs `lane_07` (e645ca7), `top_09` (c512e9f) |
 | Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,974 in the top | met | runs `lane_07` (e645ca7), `top_09` (c512e9f) |
