@@ -32,7 +32,10 @@ registers' skew, because its ECO round stopped in detailed routing, and on
 the VSS drop. The top (run `top_09`) is routed to GDS with two M6 spacing violations at
 a pin edge; sign-off's timing checks on it read -61.7 ps of setup (96
 endpoints, at the AXI read data inputs), one hold miss of 28 ps on a scan
-input and 78 slew pins. No whole sign-off run of the top exists yet.
+input and 78 slew pins. Flat timing through both levels misses hold by
+72 ps and the 600 ps insertion and 100 ps skew limits, because the top's
+registers are clocked up to 200 ps after the lanes' banks. No whole sign-off
+run of the top exists yet.
 
 ## Targets and measured results
 
