@@ -144,7 +144,8 @@ Flat timing of the routed top with its four lanes (``make flat-sta-top``,
 func mode, SS) read setup -29.6 ps and hold -72.0 ps, with an insertion delay
 of 657.9 ps at a broadcaster register and 196.7 ps of skew; the earliest
 sink is a lane bank's clock pin at 461.2 ps. At FF it read hold -31.8 ps
-and 144.9 ps of skew. The top's own sign-off view shows no such hold miss.
+and 144.9 ps of skew; shift mode read the same hold misses (-71.6 ps at SS,
+-30.6 ps at FF). The top's own sign-off view shows no such hold miss.
 The cause was not read in this run.
 
 Not run on the routed top: the whole sign-off run, an ECO round, the scan
