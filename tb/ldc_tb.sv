@@ -1539,6 +1539,14 @@ module ldc_tb;
       fail($sformatf("a port handshake is live %s", when));
   endtask
 
+  // Five-cycle rst_n pulse, released just after a core edge
+  task automatic short_core_reset();
+    rst_n = 1'b0;
+    clocks(5);
+    #(0.2);
+    rst_n = 1'b1;
+  endtask
+
   // Core reset alone, between clock edges, in mid-traffic
   task automatic run_rst_core();
     int unsigned data;
@@ -1610,10 +1618,7 @@ module ldc_tb;
       begin
         pclocks(1);
         #(1.7);
-        rst_n = 1'b0;
-        clocks(5);
-        #(0.2);
-        rst_n = 1'b1;
+        short_core_reset();
       end
     join
     if (!error || data != 0)
@@ -1755,10 +1760,7 @@ module ldc_tb;
         pclocks(edge_index - 1);
         #(offset);
         pulse_at = $realtime;
-        rst_n = 1'b0;
-        clocks(5);
-        #(0.2);
-        rst_n = 1'b1;
+        short_core_reset();
       end
     join
 

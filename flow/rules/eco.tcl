@@ -95,10 +95,8 @@ global_route -end_incremental
 # builds them again from the new guides.
 set moved 0
 set fresh 0
-set rerouted {}
 dict for {name pins} [net_signatures] {
   if {![dict exists $before $name]} {
-    lappend rerouted $name
     incr fresh
     continue
   }
@@ -107,71 +105,9 @@ dict for {name pins} [net_signatures] {
   if {$wire ne "NULL" && $wire ne ""} {
     odb::dbWire_destroy $wire
   }
-  lappend rerouted $name
   incr moved
 }
 utl::info FLW 906 "ECO: $moved changed and $fresh new nets to route."
-
-# A new or resized cell, or a net routed again, can find a neighbour's
-# wires across its pin's access points, and the router then stops on that
-# pin (DRT-1231). Every net of a cell within 1.5 um of a changed cell, or of
-# a cell on a net to be routed again, is therefore routed again as well.
-set block [ord::get_db_block]
-set neighbour [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
-set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-set centres {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set centres $name $inst
-  }
-}
-foreach name $rerouted {
-  foreach iterm [[$block findNet $name] getITerms] {
-    dict set centres [[$iterm getInst] getName] [$iterm getInst]
-  }
-}
-
-# Cells by 10 um bin, so that each window looks at a few bins only
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-}
-
-set near 0
-set done [dict create]
-dict for {name centre} $centres {
-  set box [$centre getBBox]
-  set wx0 [expr {[$box xMin] - $neighbour}]
-  set wy0 [expr {[$box yMin] - $neighbour}]
-  set wx1 [expr {[$box xMax] + $neighbour}]
-  set wy1 [expr {[$box yMax] + $neighbour}]
-  for {set bx [expr {$wx0 / $bin - 1}]} {$bx <= $wx1 / $bin} {incr bx} {
-    for {set by [expr {$wy0 / $bin - 1}]} {$by <= $wy1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx,$by"]} continue
-      foreach inst [dict get $bins "$bx,$by"] {
-        set other [$inst getBBox]
-        if {[$other xMin] >= $wx1 || $wx0 >= [$other xMax]} continue
-        if {[$other yMin] >= $wy1 || $wy0 >= [$other yMax]} continue
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || $net eq ""} continue
-          if {[$net getSigType] in {POWER GROUND}} continue
-          if {[dict exists $done [$net getName]]} continue
-          dict set done [$net getName] 1
-          set wire [$net getWire]
-          if {$wire ne "NULL" && $wire ne ""} {
-            odb::dbWire_destroy $wire
-            incr near
-          }
-        }
-      }
-    }
-  }
-}
-utl::info FLW 907 "ECO: [dict size $centres] cells changed or on rerouted nets, $near more nets beside them to route."
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -droute_end_iter 30 -verbose 1
