@@ -28,4 +28,15 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(2)" \
   $(LDC_VARS_$(1)) $(3)
 
+# eco_round DESIGN, FROM, VARIANT, SPEF_DIR: an ECO round (flow/rules/eco.tcl)
+# from variant FROM's routed database into VARIANT, read with the sign-off
+# extraction in SPEF_DIR when given, finished to its own report and GDS
+eco_round = mkdir -p $(LDC_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(3) && \
+  $(call orfs,$(1),$(DONT_USE_PLACE),FLOW_VARIANT=$(3) run RUN_SCRIPT=$(LDC_ROOT)/flow/rules/eco.tcl \
+    RUN_LOG_NAME_STEM=6_eco LDC_ECO_SOURCE=../$(2) \
+    LDC_ECO_SPEF_SLOW=$(if $(4),$(4)/SS.spef) LDC_ECO_SPEF_FAST=$(if $(4),$(4)/FF.spef)) && \
+  cp $(LDC_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(3)/6_1_fill.sdc \
+    $(LDC_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(3)/6_final.sdc && \
+  $(call orfs,$(1),$(DONT_USE_PLACE),FLOW_VARIANT=$(3) do-6_report do-gds)
+
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join("$(LDC_ROOT)/" + f for f in json.load(open("designs/$(1).json"))["files"]))')

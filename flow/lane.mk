@@ -76,17 +76,10 @@ lane-final: lane-route
 LANE_ECO_FROM    ?= base
 LANE_ECO_VARIANT ?= eco
 LANE_ECO_SPEF    ?=
-LANE_ECO_RESULTS  = $(LANE_BUILD)/results/asap7/ldc_lane/$(LANE_ECO_VARIANT)
 
 .PHONY: lane-eco lane-eco2
 lane-eco:
-	mkdir -p $(LANE_ECO_RESULTS)
-	$(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=$(LANE_ECO_VARIANT) run RUN_SCRIPT=$(LDC_ROOT)/flow/rules/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco LDC_ECO_SOURCE=../$(LANE_ECO_FROM) \
-	  LDC_ECO_SPEF_SLOW=$(if $(LANE_ECO_SPEF),$(LANE_ECO_SPEF)/SS.spef) \
-	  LDC_ECO_SPEF_FAST=$(if $(LANE_ECO_SPEF),$(LANE_ECO_SPEF)/FF.spef))
-	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
-	$(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=$(LANE_ECO_VARIANT) do-6_report do-gds)
+	$(call eco_round,ldc_lane,$(LANE_ECO_FROM),$(LANE_ECO_VARIANT),$(LANE_ECO_SPEF))
 
 # Second round, from the first round's sign-off extraction
 lane-eco2:

@@ -82,23 +82,14 @@ top-final: top-route
 # ----------------------------------------------------------------------------
 # ECO on the routed top
 # ----------------------------------------------------------------------------
-# As for the lane: a round starts from another variant's routed database
-# and, after a sign-off run, reads that run's extraction of each corner.
-TOP_FINAL_VARIANT ?= eco
-TOP_ECO_FROM      ?= base
-TOP_ECO_VARIANT   ?= eco
-TOP_ECO_SPEF      ?=
-TOP_ECO_RESULTS    = $(TOP_BUILD)/results/asap7/ldc_top/$(TOP_ECO_VARIANT)
+# As for the lane; not yet run on the top.
+TOP_ECO_FROM    ?= base
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_SPEF    ?=
 
 .PHONY: top-eco
 top-eco:
-	mkdir -p $(TOP_ECO_RESULTS)
-	$(call orfs,ldc_top,$(DONT_USE_PLACE),FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(LDC_ROOT)/flow/rules/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco LDC_ECO_SOURCE=../$(TOP_ECO_FROM) \
-	  LDC_ECO_SPEF_SLOW=$(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef) \
-	  LDC_ECO_SPEF_FAST=$(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/FF.spef))
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(call orfs,ldc_top,$(DONT_USE_PLACE),FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds)
+	$(call eco_round,ldc_top,$(TOP_ECO_FROM),$(TOP_ECO_VARIANT),$(TOP_ECO_SPEF))
 
 # Memories placed off the M4 pitch (run top_09) moved onto it before routing
 .PHONY: top-memory-tracks
