@@ -34,8 +34,9 @@ buffers and 8 hold endpoints, then stopped in detailed routing::
 It stopped on the same pin with the wires of every net beside the 62
 changed cells destroyed (4,443 nets) and again with those beside every cell
 on a rerouted net as well (14,111 nets). The pin's net is a leaf of the
-scan enable tree (``scan_en_leaf_211_net``); the cause was not found. The
-routed base
+scan enable tree (``scan_en_leaf_211_net``); the cause was not found, and
+the rerouting of neighbouring nets, which did not help, was taken out of
+the ECO script again. The routed base
 database is therefore the final one of this run; the ECO targets stay, out
 of the sign-off chain.
 
@@ -55,10 +56,10 @@ fails on these items::
   fail hold/func/FF: -0.002268 ns (at least 0), fill_bank[1] to fill_bank_q[1]$_DFF_P_/D; 4 of 17511 endpoints miss
   fail port_skew/func/SS/clk: 0.052937 ns (at most 0.04545), fill_data_q[4]$_DFF_P_/CLK at 0.3438, mean 0.2909
 
-The slew, setup and hold misses are those the ECO round would have
-repaired. The port skew is new: the tree is shorter (mean port register
-arrival 291 ps at SS), and two fill data registers arrive 53 ps after the
-mean.
+The slew, setup and hold misses are of the kind the ECO round repairs; its
+run stopped before any of its repairs was kept. The port skew is new: the
+tree is shorter (mean port register arrival 291 ps at SS), and two fill
+data registers arrive 53 ps after the mean.
 
 Own checks
 ----------

@@ -22,5 +22,6 @@ lane_06e1,ldc_lane,3df33e4,6 GDS after ECO round 1,-238.9,-238.9,-3.6,0,4,,lane_
 lane_06e2,ldc_lane,3df33e4,6 GDS after ECO round 2,4.2,0,7.2,0,4,,lane_06_first_gds.rst
 top_06,ldc_top,e645ca7 without the stride register,4_1 clock tree (global route not completed),-43.5,-3111,10.1,,,,top_06_merges_and_staging.rst
 top_07,ldc_top,e645ca7,4_1 clock tree (global route stopped on 38 overflows),-37.0,-554,7.6,38,,,top_06_merges_and_staging.rst
+top_08,ldc_top,e645ca7,3_5 detailed placement (stopped: the lane of run lane_07 had moved its pins),,,,,,,top_06_merges_and_staging.rst
 top_09,ldc_top,e645ca7,6 GDS (flow c512e9f; memories moved onto the M4 tracks before detailed routing),-61.7,-1515,-28.1,0,2,,top_06_merges_and_staging.rst
 lane_07,ldc_lane,3df33e4 (flow e645ca7),6 GDS (ECO round stopped on DRT-1231),-2.2,-2.2,-2.3,0,0,10262,lane_07_bank_gap_and_grid.rst

@@ -1,11 +1,11 @@
 .. ============================================================================
-.. top_06_merges_and_staging.rst : top placed and taken through the tree
+.. top_06_merges_and_staging.rst : top placed, then routed to GDS
 .. ============================================================================
 
-Top runs 06 to 08: pixel ready, merge region and staging channel
-=================================================================
+Top runs 06 to 09: pixel ready, merge region, staging channel, routing
+=======================================================================
 
-Runs 06 to 08 placed the top on the 2.16 um lane grid of run 05's fix, with
+Runs 06 to 09 placed the top on the 2.16 um lane grid of run 05's fix, with
 the routed lane's views, and built its tree with clock wires estimated on
 M5 (``flow/rules/pre_cts.tcl``), as the routed trunks are.
 
@@ -37,14 +37,15 @@ Stage reports
 The stage report (``make top-report``) reads the sign-off SDC with the tree
 built; from the tree on it also estimates clock wires on M5, as the flow
 does. Read with the platform's clock wire estimate, the same run 06
-database gave -59.2 ps and a hold miss of -49.0 ps at the lane outputs,
-because the top's register tree then arrives later.
+database gave -59.2 ps and a hold miss of -49.0 ps at the lane outputs;
+the clock wire estimate is the only difference between the two readings.
 
 Global routing, run 07
 ----------------------
 
-Global routing of run 07 ended with 38 overflows, all at the north mouth of
-the 10 um channel between the two staging buffers, whose pin edges face
+Global routing of run 07 ended with 38 overflows. The entries read in its
+congestion report lie at the north end of the 10 um channel between the two
+staging buffers (x 247 to 250 um, y 271 to 301 um), whose pin edges face
 each other there::
 
   violation type: Horizontal congestion
@@ -88,8 +89,8 @@ The memories' M4 pins lie on a 48 nm grid from their own origin, and the
 floorplan generator had put both staging buffers at y = 202.500 um and the
 table at 130.680 um, 12 nm and 24 nm off the top's M4 tracks. The generator
 now snaps them to the M4 pitch. For run 09, ``flow/top/memory_tracks.py``
-moved the three memories onto the pitch in the global-route database
-(``make top-memory-tracks``), with the 1,424 M4 to M5 vias of their grid,
+moved the three memories onto the pitch in the global-route database (run
+by hand on a copy; ``make top-memory-tracks`` runs the same script), with the 1,424 M4 to M5 vias of their grid,
 and detailed routing ran again from there.
 
 Detailed routing then took 88 minutes at eight threads (27.6 GB) and ended
@@ -130,15 +131,14 @@ Tree hold WNS, fast (ps)            +10.5           +10.1           +7.6        
 Hold buffers at the tree            11,535          7,941           9,202           4,378
 Global route                        pin access      not completed   38 overflows    no overflow
 Global route setup / hold (ps)      not reached     not reached     not reached     -36.8 / +4.2
-Routed setup / hold, sign-off (ps)  not reached     not reached     not reached     -61.7 / -28.1
+Routed setup / worst hold (ps)      not reached     not reached     not reached     -61.7 / -28.1
 Route DRC                           not reached     not reached     not reached     2 (M6 spacing)
 ==================================  ==============  ==============  ==============  ==============
 
 Placed figures follow a setup repair of the legal placement
 (``make top-repair``). Run 07's worst placed endpoint is in the fill
 broadcaster (-5.0 ps, ``rd_mod3``); after the tree it is the core reset
-into a coefficient clock gate's enable (-37.0 ps), whose clock pin is early,
-followed by ``pix1_ready`` (-17.5 ps).
+into a coefficient clock gate's enable (-37.0 ps), followed by ``pix1_ready`` (-17.5 ps).
 
 Flat timing of the routed top with its four lanes (``make flat-sta-top``,
 func mode, SS) read setup -29.6 ps and hold -72.0 ps, with an insertion delay

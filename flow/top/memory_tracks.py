@@ -3,7 +3,7 @@
 # ============================================================================
 """Run as: openroad -python -exit flow/top/memory_tracks.py IN_ODB OUT_ODB
 
-Moves each memory whose origin is off the 48 nm M4 pitch to the nearest
+Moves each memory whose origin is off the M4 pitch (48 nm) to the nearest
 multiple, with the M4 to M5 vias of its power grid, in a database placed
 before the floorplan generator snapped the memories (run top_09).
 """
@@ -12,11 +12,10 @@ import sys
 
 import odb
 
-PITCH_NM = 48
-
 db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])
 block = db.getChip().getBlock()
+pitch = db.getTech().findLayer("M4").getPitch()
 
 # Memories
 moves = []
@@ -25,7 +24,7 @@ for inst in block.getInsts():
     if not master.isBlock() or not master.getName().startswith("fakeram"):
         continue
     x, y = inst.getLocation()
-    snapped = round(y / PITCH_NM) * PITCH_NM
+    snapped = round(y / pitch) * pitch
     if snapped == y:
         continue
     box = inst.getBBox()
@@ -34,7 +33,7 @@ for inst in block.getInsts():
     inst.setPlacementStatus("PLACED")
     inst.setLocation(x, snapped)
     inst.setPlacementStatus(status)
-    print(f"moved {inst.getName()} by {snapped - y} nm")
+    print(f"moved {inst.getName()} by {snapped - y} database units")
 
 # Grid vias on the memories' M4 rails
 shifted = 0

@@ -33,9 +33,9 @@ the VSS drop. The top (run `top_09`) is routed to GDS with two M6 spacing violat
 a pin edge; sign-off's timing checks on it read -61.7 ps of setup (96
 endpoints, at the AXI read data inputs), one hold miss of 28 ps on a scan
 input and 78 slew pins. Flat timing through both levels misses hold by
-72 ps and the 600 ps insertion and 100 ps skew limits, because the top's
-registers are clocked up to 200 ps after the lanes' banks. No whole sign-off
-run of the top exists yet.
+72 ps, whose cause is not yet read, and the 600 ps insertion and 100 ps skew
+limits, since the top's registers are clocked up to 200 ps after the lanes'
+banks. No whole sign-off run of the top exists yet.
 
 ## Targets and measured results
 
@@ -68,7 +68,7 @@ through the banks' typical-only timing and power views are estimates.
 | Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of e645ca7 |
 | Mutants | 26 of 30 and 14 of 20 in control | top 28 of 30 and 15 of 20, lane 30 of 30 and 20 of 20, over the ten runs that passed then | not judged by the committed configuration while two runs fail | bench of commit 796ebee, with a configuration that left the failing runs out |
 | Coverage | 90% of lines and branches | top 98.9% lines, 96.8% branches; lane 100% and 99.0%, over the ten runs that passed then | not judged by the committed configuration while two runs fail | as for mutants |
-| Bench run time | 40 s for all runs | 94 s for the twelve runs (656,730 simulated cycles, 18.8% fewer than before) | open: the two figure runs alone take about 34 s | sign-off bench check, commit 9d2cf86 |
+| Bench run time | 40 s for all runs | 94 s for the twelve runs, 115 s on a loaded machine (656,730 simulated cycles, 18.8% fewer than before) | open: the two figure runs alone take about 34 s | sign-off bench check, commit 9d2cf86 |
 | Sign-off | SIGNOFF PASS at every level | lane: whole run recorded, SIGNOFF FAIL (18 checks pass; fails routing on a stale pending row, slack, clocks, electrical; open bench, coverage, mutants, gatesim, ir); top: not run | open | lane run recorded at c512e9f in `runs/signoff.csv`; `signoff/pending` |
 
 Both levels are well above the requirements' size estimates with their
@@ -125,7 +125,7 @@ machine, most of it in the lane's detailed placement.
 | `make lane-legal lane-repair` | the lane through legal placement and a setup repair |
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global and detailed routing, and GDS |
 | `make lane-eco`, `make lane-eco2` | the two ECO rounds on the routed lane (out of the sign-off chain while the first stops on DRT-1231) |
-| `make top-eco` | an ECO round on the routed top |
+| `make top-eco` | an ECO round on the routed top (not yet run) |
 | `make top-memory-tracks` | moves spine memories placed off the M4 pitch onto it in a global-route database (run `top_09`) |
 | `make lane-abstract` | the lane's LEF and Liberty, one corner a session |
 | `make top-legal top-repair` | the top through legal placement and a setup repair |
