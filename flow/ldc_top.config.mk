@@ -109,7 +109,7 @@ export PRE_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/rules/legalize_hook.tcl
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
-export PRE_CTS_TCL         = $(LDC_ROOT)/flow/rules/pre_cts.tcl
+export PRE_CTS_TCL         = $(LDC_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # With the builder's own choice (20 sinks within 50 um), the leaf buffers of
 # run top_10 took 44 to 115 ps, most of the top registers' 120 ps spread.

@@ -30,9 +30,14 @@ estimate_parasitics -placement
 # The builder balances the top's registers to each lane's clock pin plus the
 # mean of the view's rise and fall max_clock_tree_path arcs. The lanes'
 # registers take the rise only, between the min and max rise arcs, so the
-# top's registers came out 70 to 90 ps after them. Delay buffers of the
-# register branch's chain are taken out until the median register arrival
-# lies within half a buffer of the lanes' mid rise arrival.
+# top's registers came out 70 to 90 ps after them. The clock gates hang on
+# the macro tree behind delay chains of their own, and the registers behind
+# them came out 75 ps after the others (run top_12, flat: the fitter's at
+# 566 ps against a register median of 490 ps). Each chain of delay buffers
+# that leads only to registers of clk is shortened until the median
+# arrival of its registers lies within half a buffer of the lanes' mid rise
+# arrival: the lane pins' mean arrival plus the mean of the view's min and
+# max rise arcs.
 set lib [open $::env(LDC_LANE_LIB)]
 set text [read $lib]
 close $lib
@@ -46,53 +51,120 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
 }
 set lane_latency [expr {([lindex $rise 0] + [lindex $rise 1]) / 2.0}]
 
-proc lane_and_register_arrivals {} {
+proc lane_pin_arrival {} {
   set lanes {}
-  set registers {}
   foreach pin [sta::all_registers -clock_pins] {
-    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-    if {"clk" ni $clocks} continue
-    set ref [get_property [$pin instance] ref_name]
+    if {[get_property [$pin instance] ref_name] ne "ldc_lane"} continue
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e9} continue
-    if {$ref eq "ldc_lane"} {
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
       lappend lanes $arrival
-    } elseif {![string match fakeram* $ref]} {
-      lappend registers $arrival
     }
   }
-  if {[llength $lanes] != 4 || ![llength $registers]} {
-    utl::error FLW 921 "Clock arrivals: [llength $lanes] lane pins and [llength $registers] registers."
+  if {[llength $lanes] != 4} {
+    utl::error FLW 921 "Clock arrivals: [llength $lanes] lane pins."
   }
-  return [list [expr {[tcl::mathop::+ {*}$lanes] / 4.0}] [median $registers]]
+  return [expr {[tcl::mathop::+ {*}$lanes] / 4.0}]
 }
 
-# The chain: single-fanout delay buffers ahead of the register branch's root
-set chain {}
-set root [$block findInst clkbuf_regs_0_clk]
-if {$root eq "NULL"} {
-  utl::error FLW 924 "No register branch root clkbuf_regs_0_clk."
-}
-set net [[$root findITerm A] getNet]
-while {1} {
-  set driver ""
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
-  lappend chain $driver
-  set net [[$driver findITerm A] getNet]
+  return ""
 }
 
-lassign [lane_and_register_arrivals] lane_pins register_median
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc is_delay_buffer {inst} {
+  return [string match delaybuf_* [$inst getName]]
+}
+
+# Clock pins below a net, through the tree's buffers and clock gates:
+# {registers lanes}, registers as pin names, lanes as a count
+proc sinks_below {net} {
+  set registers {}
+  set lanes 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        incr lanes
+      } elseif {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      } else {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $registers $lanes]
+}
+
+proc median_arrival {pins} {
+  set arrivals {}
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} { return "" }
+  return [median $arrivals]
+}
+
+# The chains: runs of single-load delay buffers, from the first to the last
+set chains {}
+foreach inst [$block getInsts] {
+  if {![is_delay_buffer $inst]} continue
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver ne "" && [is_delay_buffer [$driver getInst]]} continue
+  set chain [list $inst]
+  while {1} {
+    set loads [net_loads [[[lindex $chain end] findITerm Y] getNet]]
+    if {[llength $loads] != 1 || ![is_delay_buffer [[lindex $loads 0] getInst]]} break
+    lappend chain [[lindex $loads 0] getInst]
+  }
+  lappend chains $chain
+}
+
+set lane_pins [lane_pin_arrival]
+set target [expr {$lane_pins + $lane_latency}]
+set trims {}
+foreach chain $chains {
+  set first [[lindex $chain 0] getName]
+  set tail_net [[[lindex $chain end] findITerm Y] getNet]
+  lassign [sinks_below $tail_net] registers lanes
+  if {$lanes || ![llength $registers]} continue
+  set clocks [lmap clock [get_property [sta::find_pin [lindex $registers 0]] clocks] { get_name $clock }]
+  if {"clk" ni $clocks} continue
+  set median [median_arrival $registers]
+  if {[llength $chain] > 1} {
+    set step [expr {([rise_arrival [[lindex $chain end] getName]/Y] \
+      - [rise_arrival $first/Y]) / double([llength $chain] - 1)}]
+  } else {
+    set step [expr {[rise_arrival $first/Y] - [rise_arrival $first/A]}]
+  }
+  set count [expr {int(floor(($median - $target) / $step + 0.5))}]
+  set count [expr {max(0, min($count, [llength $chain]))}]
+  lappend trims [list $chain $registers $median $step $count]
+}
+
 set removed 0
-if {[llength $chain] > 1} {
-  set step [expr {([rise_arrival [[lindex $chain 0] getName]/Y] \
-    - [rise_arrival [[lindex $chain end] getName]/Y]) / double([llength $chain] - 1)}]
-  set median $register_median
-  set pins $lane_pins
-  while {$removed < [llength $chain] && $median - $pins - $lane_latency > $step / 2.0} {
-    set buffer [lindex $chain $removed]
+foreach trim $trims {
+  lassign $trim chain registers median step count
+  foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
     foreach iterm [$output getITerms] {
@@ -103,14 +175,61 @@ if {[llength $chain] > 1} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
     incr removed
-    estimate_parasitics -placement
-    lassign [lane_and_register_arrivals] pins median
   }
 }
 estimate_parasitics -placement
-lassign [lane_and_register_arrivals] lane_pins_after register_median_after
-utl::info FLW 922 [format "Register latency: lane pins %.1f ps, lane registers +%.1f ps, register median %.1f ps; %d of %d delay buffers removed, median now %.1f ps." \
-  $lane_pins $lane_latency $register_median $removed [llength $chain] $register_median_after]
+utl::info FLW 922 [format "Register latency: lane pins %.1f ps, lane registers +%.1f ps, target %.1f ps; %d delay buffers removed from %d chains." \
+  $lane_pins $lane_latency $target $removed [llength $trims]]
+foreach trim $trims {
+  lassign $trim chain registers median step count
+  utl::info FLW 928 [format "Delay chain of %d buffers (%.1f ps each) to %d registers: median %.1f ps, %d removed, now %.1f ps." \
+    [llength $chain] $step [llength $registers] $median $count [median_arrival $registers]]
+}
+
+# ----------------------------------------------------------------------------
+# Memories on the register tree
+# ----------------------------------------------------------------------------
+# Each memory's clock pin, held off the tree (pre_cts.tcl), joins the
+# nearest leaf net of the register tree.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {[$output getNet] ne "NULL"} {
+    lappend leaves [list [$output getNet] {*}[pin_centre $output]]
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 911 "No register leaf net to hang the memories on."
+}
+set joined {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm clk]
+  if {[$clock getNet] ne "NULL"} continue
+  lassign [pin_centre $clock] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $clock connect $best
+  lappend joined [format "%s on %s (%.1f um)" [$inst getName] [$best getName] [microns $best_distance]]
+}
+if {[llength $joined] != 3} {
+  utl::error FLW 929 "Clock tree: [llength $joined] memories joined, 3 expected."
+}
+utl::info FLW 912 "Clock tree: memories on register leaf nets: [join $joined {, }]."
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Remote sinks
