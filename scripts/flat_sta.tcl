@@ -231,7 +231,25 @@ foreach {check delay} {setup max hold min} {
   }
   dict for {group slack} $groups {
     puts [format "%-5s %-24s %9.1f ps" $check $group $slack]
-    if {$slack < 0} { fail $check "$group slack [format %.1f $slack] ps" }
+    if {$slack < 0} {
+      fail $check "$group slack [format %.1f $slack] ps"
+      lappend missed($check) $group
+    }
+  }
+}
+
+# The worst endpoints of each group that misses, as the timer lists them
+foreach {check delay} {setup max hold min} {
+  if {![info exists missed($check)]} continue
+  foreach group $missed($check) {
+    sta::redirect_string_begin
+    catch {report_checks -path_delay $delay -path_group $group -group_path_count 5 -format end}
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin required actual slack]} {
+        puts [format "%-5s %-24s endpoint %s %.1f ps" $check $group $pin [expr {$slack * 1.0}]]
+      }
+    }
   }
 }
 
@@ -318,6 +336,28 @@ puts [format "tree  %d sinks (%d macro pins), %d clock gate pins left out" \
 puts [format "tree  insertion %.1f ps at %s" $latest $latest_pin]
 puts [format "tree  earliest  %.1f ps at %s" $earliest $earliest_pin]
 puts [format "tree  skew      %.1f ps (%.1f ps among the registers alone)" $skew $register_skew]
+
+# Spread of each kind of sink: the lanes' and the top's registers and memories
+proc share {sorted fraction} {
+  return [lindex $sorted [expr {int(([llength $sorted] - 1) * $fraction)}] 0]
+}
+if {$level eq "top"} {
+  set kinds {"lane registers" lane 0 "lane memories" lane 1 "top registers" top 0 "top memories" top 1}
+} else {
+  set kinds {registers lane 0 memories lane 1}
+}
+foreach {kind place macro} $kinds {
+  set group {}
+  foreach latency $latencies {
+    lassign $latency value name is_macro
+    if {$is_macro != $macro} continue
+    if {$level eq "top" && [string match u_lane* $name] != ($place eq "lane")} continue
+    lappend group $latency
+  }
+  if {![llength $group]} continue
+  puts [format "tree  %-15s %6d sinks: first %.1f, tenth percentile %.1f, median %.1f, ninetieth %.1f, last %.1f ps" \
+    $kind [llength $group] [share $group 0] [share $group 0.1] [share $group 0.5] [share $group 0.9] [share $group 1]]
+}
 if {$skew > $max_skew} {
   fail skew [format "%.1f ps, allowed %.0f ps" $skew $max_skew]
 }

@@ -183,5 +183,17 @@ check_placement -verbose
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# The lane's round of run lane_09 ended on 'invalid command name "max"'
+# after the database and constraints had been written, and the log named no
+# caller; the same writes after the same loads, placement and global route,
+# without the repair and the detailed route, end clean. Each write is
+# announced, and a failure prints its stack before it ends the round.
+foreach {what command} [list database [list orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb] \
+                             constraints [list write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc]] {
+  if {[catch {uplevel #0 $command} message]} {
+    puts "ECO: writing the $what failed:\n$::errorInfo"
+    error $message
+  }
+  utl::info FLW 907 "ECO: $what written."
+}
