@@ -2,10 +2,10 @@
 # checks.mk : floorplan check and early sign-off on the placed databases
 # ============================================================================
 
-# The lane is judged after global placement, where its chains are already
-# stitched. Global placement still spreads cells over the bank keep-outs, so
-# the floorplan check judges the cut rows there and the cells only with
-# LANE_PLACE_STAGE=legal on a legal placement.
+# The lane is checked after global placement, where its chains are
+# stitched. Cells there still spread over the bank keep-outs, so the check
+# judges only the cut rows, and the cells only with LANE_PLACE_STAGE=legal
+# on a legal placement.
 LANE_PLACED      ?= $(LANE_RESULTS)/3_3_place_gp.odb
 LANE_PLACE_STAGE ?= global
 TOP_PLACED       ?= $(TOP_RESULTS)/3_5_place_dp.odb

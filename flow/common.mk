@@ -11,16 +11,17 @@ PYTHON_EXE   ?= python3
 # ----------------------------------------------------------------------------
 # Cell restrictions
 # ----------------------------------------------------------------------------
-# The platform sets DONT_USE_CELLS itself, so these go on make's command line.
-# Synthesis keeps scan flops out; DFFHQx4 has no scan twin. Later stages may
-# size the scan flops, never the negative-edge ones.
+# These lists go on make's command line, because the platform sets
+# DONT_USE_CELLS itself. Synthesis maps no scan flops and no DFFHQx4, which
+# has no scan twin. Later stages may size the scan flops but not the
+# negative-edge SDFL ones.
 DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DONT_USE_PLACE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # ----------------------------------------------------------------------------
 # ORFS call
 # ----------------------------------------------------------------------------
-# orfs DESIGN, DONT_USE, TARGETS: one make of ORFS for one level
+# $(call orfs,DESIGN,DONT_USE,TARGETS) runs ORFS once for one level
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LDC_ROOT)/flow/$(1).config.mk \
   WORK_HOME=$(LDC_ROOT)/build/flow/$(1) \
@@ -28,9 +29,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(2)" \
   $(LDC_VARS_$(1)) $(3)
 
-# eco_round DESIGN, FROM, VARIANT, SPEF_DIR: an ECO round (flow/rules/eco.tcl)
-# from variant FROM's routed database into VARIANT, read with the sign-off
-# extraction in SPEF_DIR when given, finished to its own report and GDS
+# $(call eco_round,DESIGN,FROM,VARIANT,SPEF_DIR) runs flow/rules/eco.tcl on
+# the routed database of variant FROM and finishes VARIANT to its own report
+# and GDS. SPEF_DIR, when given, holds the sign-off extraction to read.
 eco_round = mkdir -p $(LDC_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(3) && \
   $(call orfs,$(1),$(DONT_USE_PLACE),FLOW_VARIANT=$(3) run RUN_SCRIPT=$(LDC_ROOT)/flow/rules/eco.tcl \
     RUN_LOG_NAME_STEM=6_eco LDC_ECO_SOURCE=../$(2) \
@@ -39,4 +40,5 @@ eco_round = mkdir -p $(LDC_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(3) && \
     $(LDC_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(3)/6_final.sdc && \
   $(call orfs,$(1),$(DONT_USE_PLACE),FLOW_VARIANT=$(3) do-6_report do-gds)
 
+# RTL files of a design
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join("$(LDC_ROOT)/" + f for f in json.load(open("designs/$(1).json"))["files"]))')

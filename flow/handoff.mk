@@ -14,14 +14,14 @@ TOP_TYPICAL_LIBS = 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(TOP_MACRO_LIBS) $
 # ----------------------------------------------------------------------------
 # Views of one level
 # ----------------------------------------------------------------------------
-# handoff_views DESIGN, ROUTED, OUT, ORFS_VARS: every view of DESIGN from the
-# routed results folder ROUTED into OUT. The work folder is an ORFS variant
-# of its own, so that nothing is written beside the routed database.
+# $(call handoff_views,DESIGN,ROUTED,OUT,ORFS_VARS) writes every view of
+# DESIGN from the routed results folder ROUTED into OUT. The work folder is
+# an ORFS variant of its own to keep the routed database's folder clean.
 #
-# The Liberty views are written from the flow's SDC of the routed database
-# without its set_driving_cell lines, since write_timing_model would count a
-# port's driver into every arc, and one corner a session, since with several
-# corners loaded the fast view takes the slow clock-to-output.
+# The Liberty views are written from the routed SDC without its
+# set_driving_cell lines, because write_timing_model would count a port's
+# driver into every arc. Each corner gets its own session, because with
+# several corners loaded the fast view takes the slow clock-to-output.
 define handoff_views
 	for file in 6_final.odb 6_final.gds 6_final.sdc; do \
 	  test -f $(2)/$$file || { echo "missing $(2)/$$file"; exit 1; }; \
@@ -73,7 +73,7 @@ views: views-lane views-top
 # ----------------------------------------------------------------------------
 # Read-back check
 # ----------------------------------------------------------------------------
-# The top is timed with the lane views that its own Liberty was written with.
+# Top timed with the lane views its Liberty was written with
 .PHONY: check-views check-views-lane check-views-top
 check-views-lane:
 	$(PYTHON_EXE) scripts/check_views.py --level lane --design ldc_lane \

@@ -2,9 +2,7 @@
 # handoff_sdc.tcl : stand-alone SDC of one mode at one corner
 # ============================================================================
 
-# Run through ORFS 'run' with one corner in CORNERS, and LDC_SOURCE (routed
-# database), LDC_SPEF, LDC_MODE, LDC_CORNER (SS, TT or FF), LDC_SDC_OUT and
-# LDC_PORTS_OUT.
+# Routed database at one corner
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LDC_SOURCE)
@@ -17,14 +15,13 @@ set source_sdc $::env(LDC_ROOT)/constraints/$::env(DESIGN_NAME)_$::env(LDC_MODE)
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
 
-# The SDC's set_load reaches annotated port nets only after a new read
+# Read again, because set_load reaches annotated port nets only on a new read
 read_spef $::env(LDC_SPEF)
 
 # ----------------------------------------------------------------------------
 # Port slack with the project's constraints
 # ----------------------------------------------------------------------------
-# Written to the work folder, so that the read-back check can time the
-# written file against them.
+# Kept in the work folder for the read-back check
 proc worst_slack {delay args} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
   set worst ""
@@ -51,12 +48,12 @@ close $ports
 # ----------------------------------------------------------------------------
 # Port budgets as numbers
 # ----------------------------------------------------------------------------
-# The port budgets count from a register's clock pin (-reference_pin), whose
-# arrival follows the tree and the corner. Each such delay is rewritten to
-# count from the clock's ideal edge. The timer moves the external edge by the
-# pin's late arrival for a -max delay and by its early arrival for a -min
-# one, on the launch side of an input and the capture side of an output, so
-# that arrival is added to an input delay and taken from an output delay.
+# Port delays with -reference_pin count from a register's clock pin, whose
+# arrival depends on the tree and the corner. Each is rewritten to count from
+# the ideal clock edge. The timer moves the external edge by the pin's late
+# arrival for -max and its early arrival for -min, on the launch side of an
+# input and the capture side of an output, so that arrival is added to an
+# input delay and subtracted from an output delay.
 set written $::env(LDC_SDC_OUT).written
 write_sdc -no_timestamp $written
 set file [open $written]

@@ -4,8 +4,7 @@
 
 LANE_BUILD   := $(LDC_ROOT)/build/flow/ldc_lane
 LANE_RESULTS := $(LANE_BUILD)/results/asap7/ldc_lane/base
-# The routed lane that sign-off and the top take: the first ECO round on the
-# routed base database
+# Sign-off and the top take the first ECO round on the routed base
 LANE_FINAL_VARIANT ?= eco
 LANE_FINAL   := $(LANE_BUILD)/results/asap7/ldc_lane/$(LANE_FINAL_VARIANT)
 LANE_RTL     ?= $(call design_files,ldc_lane)
@@ -43,7 +42,7 @@ lane-image:
 	$(OPENROAD) -python -exit flow/layout_shapes.py $(LANE_RESULTS)/$(LANE_STAGE).odb $(LANE_BUILD)/$(LANE_STAGE).json
 	$(PYTHON_EXE) flow/layout_image.py $(LANE_BUILD)/$(LANE_STAGE).json $(LANE_BUILD)/$(LANE_STAGE).png
 
-# Setup repair on the legal placement, ahead of the tree, to judge timing
+# Setup repair on the legal placement
 .PHONY: lane-repair
 lane-repair:
 	$(call orfs,ldc_lane,$(DONT_USE_PLACE),TNS_END_PERCENT=10 do-3_place.sdc do-3_6_place_repair_timing)
@@ -51,8 +50,6 @@ lane-repair:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
-# Each stage restarts from the database of the one before; ORFS keeps them
-# all under results/. Global routing is judged before detailed routing.
 .PHONY: lane-cts lane-grt lane-route lane-final
 lane-cts: lane-legal
 	$(call orfs,ldc_lane,$(DONT_USE_PLACE),cts)
@@ -69,9 +66,6 @@ lane-final: lane-route
 # ----------------------------------------------------------------------------
 # ECO on the routed lane
 # ----------------------------------------------------------------------------
-# An ECO variant starts from the routed database of another variant and
-# ends in its own 6_final files and GDS. The second round starts from the
-# first and reads sign-off's extraction of it.
 LANE_ECO_FROM    ?= base
 LANE_ECO_VARIANT ?= eco
 LANE_ECO_SPEF    ?=
@@ -80,8 +74,8 @@ LANE_ECO_SPEF    ?=
 lane-eco: lane-final
 	$(call eco_round,ldc_lane,$(LANE_ECO_FROM),$(LANE_ECO_VARIANT),$(LANE_ECO_SPEF))
 
-# The first round is redone when the routed base or the ECO script changes,
-# not on every sign-off, since it takes an hour and 27 GB.
+# The first round reruns only when the routed base or the ECO script
+# changes, because it takes an hour and 27 GB.
 LANE_ECO_GDS := $(LANE_BUILD)/results/asap7/ldc_lane/eco/6_final.gds
 
 $(LANE_ECO_GDS): $(LANE_RESULTS)/6_final.odb $(LDC_ROOT)/flow/rules/eco.tcl

@@ -1,6 +1,7 @@
 # ============================================================================
 # lane_floorplan.py : lane outline and bank placement
 # ============================================================================
+
 """Run as: openroad -python -exit flow/lane_floorplan.py SYNTH_ODB OUT_DIR
 
 Writes floorplan.mk (DIE_AREA, CORE_AREA) for the flow, macros.tcl for the
@@ -90,8 +91,8 @@ def main(synth_odb, out_dir):
     # ------------------------------------------------------------------------
     # Outline
     # ------------------------------------------------------------------------
-    # Taps are counted per row: one every TAP_DISTANCE plus two end caps, and
-    # two more end caps on every row that a bank column splits.
+    # Each row has a tap every TAP_DISTANCE and two end caps, and two more end
+    # caps where a bank column splits it.
     tap_area = tap.getWidth() * tap.getHeight() / dbu / dbu
     core_area = (cell_area * ROUTED_GROWTH + macro_area) / ROUTED_UTILIZATION
     for _ in range(3):
@@ -110,17 +111,16 @@ def main(synth_odb, out_dir):
     # ------------------------------------------------------------------------
     # Bank groups
     # ------------------------------------------------------------------------
-    # Bank b holds row b // 2 and word b % 2. Word 0 is the west group, word 1
-    # the east group. In each group the west column is mirrored so that both
-    # columns put their pins on the shared channel, and the two groups stand
-    # back to back on their pinless edges. The four columns and two channels
-    # fill the west half of the core.
+    # Bank b holds row b // 2 and word b % 2, word 0 in the west group and
+    # word 1 in the east. Each group's west column is mirrored so that both
+    # columns face the group's channel, and the groups abut on their pinless
+    # edges. Columns and channels fill the west half of the core.
     channel = (core_w / 2 - 4 * bank_w) / 2 - site_w
     channel = max(MIN_CHANNEL, math.floor(channel / (2 * site_w)) * 2 * site_w)
-    # Stacked banks keep BANK_GAP_ROWS rows apart, rounded up to the M4
-    # pitch: abutted, the upper bank's lowest read-data pins stand closer to
-    # the lower bank than the M4 spacing rule allows. Both banks of a stack
-    # stay on the M4 tracks, and the stack's foot on the rows as well.
+    # Stacked banks stand BANK_GAP_ROWS rows apart, rounded up to the M4
+    # pitch, because abutted banks put the upper bank's lowest read-data pins
+    # closer to the lower bank than the M4 spacing rule allows. The stack's
+    # foot lies on both the M4 tracks and the rows.
     stack_gap = snap_up(BANK_GAP_ROWS * row_h, m4_pitch)
     foot_grid = common_grid(row_h, m4_pitch)
     stack_y = snap(y0 + (core_h - 2 * bank_h - stack_gap) / 2, foot_grid)

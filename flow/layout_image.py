@@ -1,6 +1,7 @@
 # ============================================================================
 # layout_image.py : small PNG of a placed database
 # ============================================================================
+
 """Run as: PYTHON_EXE flow/layout_image.py JSON PNG
 
 Draws the rectangles that layout_shapes.py wrote through KLayout, 900

@@ -24,8 +24,8 @@ export ADDITIONAL_LIBS    = $(PLATFORM_LIB)/fakeram_256x64.lib
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# Slow-corner mapping with LVT first (flops and clock buffers) and no adder
-# map, so that the multipliers keep their speed.
+# Slow-corner mapping with LVT first (flops and clock buffers). No adder map,
+# so that the multipliers keep their speed.
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
 export ADDER_MAP_FILE      =
@@ -49,8 +49,8 @@ export SETUP_SLACK_MARGIN  = 0
 
 export MACRO_PLACEMENT_TCL = $(LDC_ROOT)/flow/lane/macro_place.tcl
 export PDN_TCL             = $(LDC_ROOT)/flow/lane/pdn.tcl
-# The row halo beside the banks is their pin keep-out: a placement blockage
-# there would cover the end caps of the channel rows.
+# The row halo serves as the banks' pin keep-out, because a placement
+# blockage there would cover the end caps of the channel rows (run lane_02).
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
@@ -75,10 +75,10 @@ export PRE_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/rules/legalize_hook.tcl
 export PRE_CTS_TCL         = $(LDC_ROOT)/flow/lane/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers throughout the tree take about 45 ps off the insertion at SS.
-# Without obstruction awareness the builder leaves its branch buffers where
-# the tree wants them and legalization moves them beside the banks. With it,
-# two branch buffers east of a bank column drove 20 leaves in the channel
-# west of it, up to 104 um away.
+# The tree is built without obstruction awareness, so its branch buffers go
+# where the tree wants them and legalization moves them beside the banks.
+# With awareness, two branch buffers east of a bank column drove 20 leaves
+# in the channel west of it, up to 104 um away (run lane_08).
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
                              -no_obstruction_aware \
                              -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL

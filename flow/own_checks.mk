@@ -4,6 +4,7 @@
 
 STA ?= sta
 
+# Routed results
 LANE_ROUTED  ?= $(LANE_FINAL)/6_final.odb
 LANE_NETLIST ?= $(LANE_FINAL)/6_final.v
 LANE_SPEF    ?= $(LANE_FINAL)/6_final.spef
@@ -33,13 +34,12 @@ check-rules-top:
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
-# One sta session for each mode and corner. Every session runs, and the
-# target fails afterwards if any of them failed.
+# One sta session per mode and corner, failing only after all have run
 FLAT_MODES   ?= func shift
 FLAT_CORNERS ?= SS FF
 FLAT_THREADS ?= 4
 
-# flat_sta LEVEL: the four sessions of one level
+# $(call flat_sta,LEVEL) runs every session of one level
 flat_sta = failed=0; \
   for mode in $(FLAT_MODES); do \
     for corner in $(FLAT_CORNERS); do \

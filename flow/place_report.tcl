@@ -2,12 +2,12 @@
 # place_report.tcl : slow-corner timing and congestion of a placed stage
 # ============================================================================
 
-# Run through ORFS 'run' with LDC_STAGE (for example 3_5_place_dp). The SDC
-# is the sign-off one, with scan_en held low, read afresh.
+# Stage database (LDC_STAGE, for example 3_5_place_dp)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LDC_STAGE).odb 2_floorplan.sdc
-unset -nocomplain ::env(LDC_FLOW)
 
+# Sign-off SDC, with scan_en held low
+unset -nocomplain ::env(LDC_FLOW)
 # From the tree on, the clocks are propagated and the port budgets count
 # from the mean arrival at the registers.
 set routed [expr {[string index $::env(LDC_STAGE) 0] >= 5}]
@@ -16,8 +16,7 @@ if {[string index $::env(LDC_STAGE) 0] >= 4} {
 }
 read_sdc $::env(LDC_SDC)
 
-# From the tree on, clock wires are estimated on the clock layers, as the
-# flow's tree and repair steps estimate them.
+# Clock wires on the clock layers from the tree on, as in the flow
 if {[string index $::env(LDC_STAGE) 0] >= 4} {
   source $::env(LDC_ROOT)/flow/rules/clock_layers.tcl
 }

@@ -5,13 +5,11 @@
 # ----------------------------------------------------------------------------
 # Sign-off command on each level
 # ----------------------------------------------------------------------------
-# Each run writes its own folder, since a run empties it first. The lane's
-# views are written from its routed database before the top is built.
+# Each run writes its own folder, because a run empties it first.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-lane signoff-top
-# Sign-off takes the first ECO round on the routed lane; lane-eco2, from the
-# sign-off extraction of the first, stays outside the chain.
+# Sign-off takes the first ECO round, and lane-eco2 stays outside the chain
 signoff-lane: lane-final
 	$(MAKE) --no-print-directory $(LANE_ECO_GDS)
 	signoff run signoff/ldc_lane.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/ldc_lane
@@ -20,8 +18,8 @@ signoff-top: lane-views top-final
 	$(MAKE) --no-print-directory $(TOP_ECO_GDS)
 	signoff run signoff/ldc_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/ldc_top
 
-# The views are written again only for a newer routed lane: new Liberty
-# files make ORFS redo the top from synthesis.
+# The views are written again only for a newer routed lane, because new
+# Liberty files make ORFS redo the top from synthesis.
 .PHONY: lane-views
 lane-views: signoff-lane
 	$(MAKE) --no-print-directory $(LANE_VIEWS)/ldc_lane.lef

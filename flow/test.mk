@@ -36,14 +36,13 @@ TOP_BB_NET    := $(TOP_BB_BUILD)/ldc_top_bb.v
 
 .PHONY: top-synth-bb early-top
 # The lane's own sources go in too, since the black box takes its ports from
-# them.
+# them. The sed drops the lane's local parameter from each instance, because
+# the timer cannot read it.
 top-synth-bb:
 	$(call orfs,ldc_top,$(DONT_USE_SYNTH),WORK_HOME=$(TOP_BB_BUILD) LDC_BUILD=$(TOP_BB_BUILD) \
 	  TOP_RTL="$(call design_files,ldc_top)" LDC_LANE_BLACKBOX=1 $(TOP_BB_SYNTH))
 	sed -z 's/ldc_lane #(\n *\.TAG_W([^)]*)\n *) /ldc_lane /g' $(TOP_BB_SYNTH) > $(TOP_BB_NET)
 
-# The black box keeps the lane's local parameter on each instance, which the
-# timer cannot read, so the sed above drops it.
 early-top: top-synth-bb
 	signoff run signoff/ldc_top.toml -j $(SIGNOFF_CORES) --early $(TOP_BB_NET) --out $(SIGNOFF_OUT)/ldc_top.early
 
@@ -51,7 +50,7 @@ early-top: top-synth-bb
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The lane stops after global placement. Its checks run from a second make
-# so that they always follow the flow, also under make -j.
+# so that they follow the flow under make -j too.
 .PHONY: early-lane lane-checks test
 early-lane:
 	signoff run signoff/ldc_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_PLACED) --out $(SIGNOFF_OUT)/ldc_lane.early

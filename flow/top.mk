@@ -4,19 +4,19 @@
 
 TOP_BUILD   := $(LDC_ROOT)/build/flow/ldc_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/ldc_top/base
-# The lane enters synthesis as its Liberty view alone: with its RTL among
-# the sources, the front end hands its parameters to the black box.
+# The lane enters synthesis as its Liberty view alone, because with its RTL
+# among the sources the front end hands its parameters to the black box.
 TOP_RTL     ?= $(shell $(PYTHON) flow/top_sources.py)
 LDC_VARS_ldc_top = TOP_RTL="$(TOP_RTL)"
 
 # ----------------------------------------------------------------------------
 # Lane abstract
 # ----------------------------------------------------------------------------
-# One session for each corner: with both loaded, the fast view would take
-# the slow clock-to-output and hide hold at the top. The views are written
-# in a variant folder of their own from the routed SDC without its
-# set_driving_cell lines, since write_timing_model counts a port's driver
-# into every arc (up to 52 ps on the fill data inputs' setup and hold).
+# Each corner gets its own session, because with both loaded the fast view
+# would take the slow clock-to-output and hide hold at the top. The routed
+# SDC loses its set_driving_cell lines, because write_timing_model counts a
+# port's driver into every arc (up to 52 ps on the fill data inputs' setup
+# and hold).
 LANE_ABSTRACT_STAGE ?= 6_final
 LANE_VIEW_VARIANT   ?= base
 LANE_VIEWS := $(LANE_BUILD)/views
@@ -92,9 +92,9 @@ top-final: top-route
 # ----------------------------------------------------------------------------
 # ECO on the routed top
 # ----------------------------------------------------------------------------
-# As for the lane: sign-off and the project's checks take the first round.
-# The round starts from the routed database as it stands, without asking
-# ORFS for it again, since new lane views would make ORFS redo the top.
+# Sign-off and the project's checks take the first round, as on the lane.
+# top-eco starts from the routed database as it stands, without asking ORFS
+# for it again, because new lane views would make ORFS redo the top.
 TOP_ECO_FROM    ?= base
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_SPEF    ?=

@@ -1,6 +1,7 @@
 # ============================================================================
 # top_floorplan.py : top outline, lanes, spine macros and ports
 # ============================================================================
+
 """Run as: openroad -python -exit flow/top_floorplan.py SYNTH_ODB OUT_DIR
 
 Writes floorplan.mk (DIE_AREA, CORE_AREA), macros.tcl for the macro
@@ -28,24 +29,26 @@ SPINE_DENSITY = 0.55
 ROUTED_GROWTH = 1.16
 LANE_CHANNEL = 10.0
 # The staging channel holds both buffers' pin edges. At 10 um, with 12 um
-# to the north edge, global routing overflowed at its north mouth.
+# to the north edge, global routing overflowed at its north mouth
+# (run top_07).
 STAGING_CHANNEL = 14.0
 STAGING_FROM_NORTH = 16.0
 MACRO_HALO = 1.08
 # Lane origins sit on a common multiple of the row height (0.27 um) and the
 # M4 track pitch (0.048 um), so that the lanes' M4 pins lie on the top's
-# tracks. Off by half a pitch, one pin of each lane had no access point.
+# tracks. Off by half a pitch, one pin of each lane had no access point
+# (run top_04).
 LANE_GRID = 2.16
 # The merges stand at the spine's south end, beside the pixel ports. Left to
 # the placer, eye 0's merge sat half way up the spine, 150 um from its
-# ports, and pixE_ready lost 100 ps on the wire.
+# ports, and pixE_ready lost 100 ps on the wire (run top_06).
 MERGE_PREFIXES = ("u_merge0.", "u_merge1.")
 MERGE_DEPTH = 21.6
 BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
 
-# Lane corners: instance, column (0 west, 1 east), row (0 south, 1 north)
+# Lane column (0 west, 1 east) and row (0 south, 1 north)
 LANES = {"u_lane0": (0, 1), "u_lane1": (1, 1), "u_lane2": (0, 0), "u_lane3": (1, 0)}
 
 
@@ -101,10 +104,9 @@ def main(synth_odb, out_dir):
     # ------------------------------------------------------------------------
     # Outline
     # ------------------------------------------------------------------------
-    # The spine is at least SPINE wide, and wide enough that the top's
-    # cells, grown as in the lane, fill it to SPINE_DENSITY around the spine
-    # macros. The lane channels do not count, since soft blockages keep the
-    # placer's cells out of them.
+    # The spine is at least SPINE wide and holds the top's cells, grown as in
+    # the lane, at SPINE_DENSITY around the spine macros. The lane channels do
+    # not count, because soft blockages keep the placer's cells out of them.
     x0 = y0 = CORE_MARGIN
     south_y = snap_up(y0, LANE_GRID)
     north_y = snap_up(south_y + lane_h + LANE_CHANNEL, LANE_GRID)
@@ -122,7 +124,7 @@ def main(synth_odb, out_dir):
     # ------------------------------------------------------------------------
     # Lanes
     # ------------------------------------------------------------------------
-    # East lanes are mirrored so that every lane's port edge faces the spine.
+    # East lanes mirrored, every port edge facing the spine
     placements = []
     for name, (column, row) in sorted(LANES.items()):
         x = x0 if column == 0 else snap_up(spine_x + spine, site_w)
@@ -132,13 +134,15 @@ def main(synth_odb, out_dir):
     # ------------------------------------------------------------------------
     # Spine macros
     # ------------------------------------------------------------------------
-    # Both staging buffers stand at the north end with their pins facing a
-    # shared channel on the spine's centre line, where the AXI write and the
-    # broadcaster read logic sits. The calibration table stands at mid height
-    # beside the fitter, pins facing west towards the APB entry.
-    # The memories' pins are M4 shapes on their own 48 nm grid, so each
-    # memory's origin sits on a multiple of the M4 pitch. Off it by 12 nm,
-    # the staging buffers' pins had no route in detailed routing (DRT-0255).
+    # Staging buffers at the north end, pins facing a shared channel on the
+    # spine's centre line for the AXI write and broadcaster read logic.
+    # Calibration table at mid height beside the fitter, pins facing west
+    # towards the APB entry.
+    #
+    # Each memory's origin sits on a multiple of the M4 pitch, because the
+    # memories' pins are M4 shapes on their own 48 nm grid. Off it by 12 nm,
+    # the staging buffers' pins had no route in detailed routing (DRT-0255,
+    # run top_09).
     top_y = snap(y0 + core_h - STAGING_FROM_NORTH - staging_h, m4_pitch)
     west_x = snap(spine_center - STAGING_CHANNEL / 2 - staging_w, site_w)
     east_x = snap_up(spine_center + STAGING_CHANNEL / 2, site_w)
@@ -151,9 +155,7 @@ def main(synth_odb, out_dir):
     # ------------------------------------------------------------------------
     # Bumps
     # ------------------------------------------------------------------------
-    # Each rail has a bump every 50 um in both directions, and the two rails
-    # are offset by 25 um in x and y. The first VDD bump sits 25 um in from the
-    # die's lower left corner.
+    # Bumps every 50 um, VDD from (25, 25) um and VSS from (50, 50) um
     bumps = {"VDD": [], "VSS": []}
     for net, shift in (("VDD", BUMP_OFFSET), ("VSS", 2 * BUMP_OFFSET)):
         x = shift
@@ -173,11 +175,10 @@ def main(synth_odb, out_dir):
         out.write(f"export DIE_AREA  = 0 0 {die_w:.3f} {die_h:.3f}\n")
         out.write(f"export CORE_AREA = {x0:.3f} {y0:.3f} {x0 + core_w:.3f} {y0 + core_h:.3f}\n")
 
-    # The lane channels carry the gaze and APB buses to the spine and the
-    # lanes' pins beside them. Soft blockages keep the placer's cells out of
-    # them, so that the APB bank stands in the spine, while repair buffers
+    # Soft blockages keep the placer's cells out of the lane channels, which
+    # carry the gaze and APB buses and the lanes' pins, while repair buffers
     # may still go there. Without them the APB bank filled the west channel
-    # and global routing overflowed there.
+    # and global routing overflowed there (run top_01).
     channel_low = south_y + lane_h
     blockages = [(x0, channel_low, spine_x, channel_low + channel),
                  (spine_x + spine, channel_low, x0 + core_w, channel_low + channel)]

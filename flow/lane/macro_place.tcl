@@ -1,4 +1,5 @@
 # ============================================================================
 # macro_place.tcl : lane bank placement from the floorplan generator
 # ============================================================================
+
 source $::env(LDC_BUILD)/floorplan/macros.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : lane power grid, M1 to M6 with pins on M6
+# pdn.tcl : lane power grid, M1 to M6, pins on M6
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -13,7 +13,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Standard cell grid
 # ----------------------------------------------------------------------------
-# The M6 straps are the lane's supply pins, which the top reaches from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -26,12 +25,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Tile cache banks
 # ----------------------------------------------------------------------------
-# The bank rails are M4. The core M5 straps run over the banks, so the bank
-# grid only adds the M4 to M5 vias. Its halo (left, bottom, right, top) keeps
-# the core grid's via stacks off the banks' edges, and above and below a bank
-# it must stay inside the row halo: at 1.08 um, as the rows, the first rail
-# below a bank column lay on the halo's edge, lost every via stack under the
-# column and was fed from the column's ends only.
+# The bank rails are M4 under the core M5 straps, so this grid adds only the
+# M4 to M5 vias. The halo keeps the core via stacks off the bank edges and
+# must stay inside the row halo above and below a bank. At 1.08 um there, as
+# the rows, the first rail below a bank column lay on the halo's edge and got
+# via stacks only at the column's ends (run lane_08).
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
   -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid banks -layers {M4 M5}

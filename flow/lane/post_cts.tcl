@@ -5,11 +5,11 @@
 # ----------------------------------------------------------------------------
 # Clock input buffer
 # ----------------------------------------------------------------------------
-# clk enters on the east edge, about 100 um from the tree's roots. The
-# buffer beside the pin drives that wire, which the port's own driver
-# (BUFx4 in sign-off) would otherwise charge with both roots' inputs. It is
-# added after the tree, because the tree builder skips a clock net that
-# already holds a clock buffer (CTS-0105).
+# A buffer beside the clk pin on the east edge drives the wire of about
+# 100 um to the tree's roots, which the port's driver (BUFx4 in sign-off)
+# would otherwise charge together with both roots' inputs. It is inserted
+# after the tree, because the tree builder skips a clock net that already
+# holds a clock buffer (CTS-0105).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -20,13 +20,13 @@ insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net clk \
 # ----------------------------------------------------------------------------
 # Banks on the register tree
 # ----------------------------------------------------------------------------
-# Each bank's clock pin, held off the tree (pre_cts.tcl), joins the nearest
-# leaf net of the register tree.
+# Bank clock pins onto the nearest register leaf net
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Register leaf nets
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
@@ -40,6 +40,7 @@ if {![llength $leaves]} {
   utl::error FLW 911 "No register leaf net to hang the banks on."
 }
 
+# Nearest leaf of each bank
 set joined {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -61,4 +62,5 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 912 "Clock tree: [llength $joined] banks on register leaf nets: [join $joined {, }]."
 
+# Shared repair
 source $::env(LDC_ROOT)/flow/rules/post_cts.tcl

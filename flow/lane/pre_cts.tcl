@@ -1,12 +1,13 @@
 # ============================================================================
 # pre_cts.tcl : lane clock tree rules, banks held off the tree
 # ============================================================================
+
 source $::env(LDC_ROOT)/flow/rules/pre_cts.tcl
 
-# The tree builder puts macros on a tree of their own with the clock gates
-# and balances it against the register tree only coarsely, so the banks'
-# clock pins are detached here and joined to the register tree's leaf nets
-# once the tree is built (post_cts.tcl).
+# The bank clock pins are detached here and joined to register leaf nets
+# once the tree is built (post_cts.tcl). The tree builder would put the
+# macros on a tree of their own with the clock gates and balance it against
+# the register tree only coarsely.
 set detached 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -6,8 +6,8 @@
 # Nets above the leaf buffers
 # ----------------------------------------------------------------------------
 # Traced from each clock's source ports through every cell that passes the
-# clock on. A net that reaches a register or macro clock pin is a leaf;
-# clock gates pass the clock on, as in the project's layer check.
+# clock on, clock gates included, as in the project's layer check. A net
+# that reaches a register or macro clock pin is a leaf.
 proc clock_trunk_nets {} {
   set block [ord::get_db_block]
   set frontier {}
@@ -60,12 +60,12 @@ proc clock_trunk_nets {} {
 # ----------------------------------------------------------------------------
 # Spacing rule and held cells
 # ----------------------------------------------------------------------------
-# The global router drops a clock net below its layer range wherever the
-# range is full on one gcell edge, and from then on lets the whole net use
-# the lower layers (M4 on the lane, whose only horizontal clock layer is M6).
-# A net with a non-default rule is routed with the capacity of its own
-# layers, so every trunk without the tree builder's root rule gets double
-# spacing on the clock layers.
+# Every trunk without the tree builder's root rule gets double spacing on
+# the clock layers, because a net with a non-default rule is routed with the
+# capacity of its own layers. Without a rule, the global router drops a
+# clock net below its range wherever the range is full on one gcell edge,
+# and then lets the whole net use the lower layers (M4 on the lane, whose
+# only horizontal clock layer is M6).
 set trunk_layers [string map {- :} $::env(LDC_CLOCK_LAYERS)]
 if {[[ord::get_db_block] findNonDefaultRule CLOCK_TRUNK] eq "NULL"} {
   create_ndr -name CLOCK_TRUNK -width {*1} -spacing [list $trunk_layers *2]
@@ -78,8 +78,8 @@ foreach net [clock_trunk_nets] {
     incr ruled
   }
 
-  # The repairs' legalization must not move the tree's cells, because a net
-  # that the incremental router takes up again can lose its layers.
+  # Cells are locked against the repairs' legalization, because a net that
+  # the incremental router takes up again can lose its layers.
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -2,10 +2,8 @@
 # m7_reserve.tcl : every third M7 track kept for chip routing
 # ============================================================================
 
-# Tracks 0, 3, 6 and so on of the M7 grid get a routing obstruction of one
-# wire width over the whole die height. Signal routing and the power grid's
-# M7 stubs keep to the other two thirds. The obstructions are database
-# objects, so they hold for every later stage.
+# Obstructions one wire wide on tracks 0, 3, 6 and so on, full die height
+# The obstructions are database objects, so they hold for every later stage.
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer M7]
 set grid  [$block findTrackGrid $layer]

@@ -2,10 +2,9 @@
 # padding.tcl : one site each side of cells with many pins
 # ============================================================================
 
-# Masters come from every loaded library. A signal pin is one that the LEF
-# marks USE SIGNAL, so clock and supply pins do not count. The padding lives
-# in the placer's memory, not in the database, so every session that
-# legalizes sources this first.
+# Every session that legalizes must source this first, because the padding
+# lives in the placer's memory, not in the database. Clock and supply pins
+# do not count as signal pins.
 set padded {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

@@ -2,11 +2,7 @@
 # scan_stitch.tcl : chains through the placed scan flops
 # ============================================================================
 
-# Chain k runs from scan_in[k] to scan_out[k] through one band of flops,
-# bands holding equal counts sorted by y. SDFH has only QN, so every stage
-# inverts. Synchronizers keep their reset flops, have no scan twin and never
-# join a chain.
-
+# Net of a scan port, created when the port has none
 proc scan_port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -20,6 +16,9 @@ proc scan_port_net {block name} {
   return $net
 }
 
+# Scan flops and their centres
+# Synchronizers keep their reset flops, which have no scan twin and never
+# join a chain.
 proc scan_flops {{select {}}} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -33,8 +32,9 @@ proc scan_flops {{select {}}} {
   return $flops
 }
 
-# Each chain goes out along the upper half of its band and back along the
-# lower half, so both its ends lie on the port edge (east or west).
+# Chain k takes the k-th of equal bands of flops sorted by y. It goes out
+# along the upper half of its band and back along the lower half, so both
+# its ends lie on the port edge (east or west).
 proc scan_order {flops chains edge} {
   set flops [lsort -integer -index 2 $flops]
   set total [llength $flops]
@@ -56,6 +56,7 @@ proc scan_order {flops chains edge} {
 }
 
 # Threads the flops behind net and returns the net of the last scan output.
+# SDFH has only QN, so every stage inverts.
 proc scan_thread {net insts} {
   set block [ord::get_db_block]
   foreach inst $insts {
@@ -69,14 +70,14 @@ proc scan_thread {net insts} {
   return $net
 }
 
-# Buffer tree for scan_en along the chains: one buffer for every run of
-# SCAN_LEAF flops, one for every SCAN_BRANCH of those, and the port drives
-# the branches. Each buffer starts at the centre of its loads. Left to
-# repair_design in timing-driven placement, the lane's 8,000-load net held
-# it for over 20 minutes.
+# The scan_en tree is built here with one buffer for every SCAN_LEAF flops
+# and one for every SCAN_BRANCH leaf buffers. Left to repair_design in
+# timing-driven placement, the lane's 8,000-load net held it for over
+# 20 minutes (run lane_01).
 set ::SCAN_LEAF 24
 set ::SCAN_BRANCH 12
 
+# Buffer at the centre of its loads
 proc scan_buffer {block master name loads pin} {
   set x 0
   set y 0
@@ -97,6 +98,7 @@ proc scan_buffer {block master name loads pin} {
   return [$inst findITerm $pin]
 }
 
+# Leaf and branch buffers along the chains, the port driving the branches
 proc scan_enable_tree {orders} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
@@ -125,8 +127,7 @@ proc scan_enable_tree {orders} {
   return [llength $branches]
 }
 
-# Moves a scan input pin or port off its tie net onto net. The RTL ties the
-# scan pins, and a tie cell left without loads is removed.
+# Scan input off its RTL tie net, an unloaded tie cell removed
 proc scan_rewire {term net} {
   set tie [$term getNet]
   $term disconnect
@@ -142,6 +143,7 @@ proc scan_rewire {term net} {
   }
 }
 
+# Chains and enable tree of one level
 proc scan_stitch {chains edge} {
   set block [ord::get_db_block]
   set orders [scan_order [scan_flops] $chains $edge]

@@ -2,9 +2,9 @@
 # scan_swap.tcl : replace plain flops by their scan twins
 # ============================================================================
 
-# scan_replace fails on ASAP7, so each DFFHQNxN is rebuilt as SDFHxN under
-# the same name and nets. Flops with an asynchronous reset
-# (the synchronizers) have no scan twin and stay as they are.
+# Each DFFHQNxN is rebuilt as SDFHxN under the same name and nets, because
+# scan_replace fails on ASAP7. Flops with an asynchronous reset (the
+# synchronizers) have no scan twin and stay as they are.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set swapped 0

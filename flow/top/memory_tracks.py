@@ -1,6 +1,7 @@
 # ============================================================================
 # memory_tracks.py : spine memories onto the M4 pitch
 # ============================================================================
+
 """Run as: openroad -python -exit flow/top/memory_tracks.py IN_ODB OUT_ODB
 
 Moves each memory whose origin is off the M4 pitch (48 nm) to the nearest

@@ -1,8 +1,10 @@
 # ============================================================================
 # pins.tcl : top ports by interface and edge
 # ============================================================================
+
 source $::env(LDC_BUILD)/floorplan/pins.tcl
 
+# Ports matching any of the patterns
 proc top_ports {args} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

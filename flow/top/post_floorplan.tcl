@@ -1,6 +1,8 @@
 # ============================================================================
 # post_floorplan.tcl : top floorplan hook, scan flops
 # ============================================================================
+
+# Scan flops
 source $::env(LDC_ROOT)/flow/scan/scan_swap.tcl
 
 # Merge region

@@ -1,6 +1,7 @@
 # ============================================================================
 # scan_stitch.tcl : top chains through the spine and the lanes
 # ============================================================================
+
 source $::env(LDC_ROOT)/flow/scan/scan_stitch.tcl
 
 # Flops clocked by a port, through buffers, inverters and clock gates
@@ -29,6 +30,7 @@ proc clock_domain {port} {
   return $sinks
 }
 
+# Flops by clock domain
 set block [ord::get_db_block]
 set ::pclk_flops [clock_domain pclk]
 proc on_pclk {inst} {
@@ -38,8 +40,7 @@ proc on_clk {inst} {
   return [expr {![on_pclk $inst]}]
 }
 
-# Chains 0 to 7: a spine segment, then a north lane chain, then the south
-# lane chain below it, ending at the scan ports on the south edge.
+# Chains 0 to 7, each a spine segment, a north and a south lane chain
 set segments [scan_order [scan_flops on_clk] 8 east]
 set lengths {}
 for {set k 0} {$k < 8} {incr k} {
@@ -59,7 +60,7 @@ for {set k 0} {$k < 8} {incr k} {
   lappend lengths [llength [lindex $segments $k]]
 }
 
-# Chain 8: the APB register bank
+# Chain 8 through the APB register bank
 set apb_chain [lindex [scan_order [scan_flops on_pclk] 1 east] 0]
 set net [scan_thread [scan_port_net $block "scan_in\[8\]"] $apb_chain]
 scan_rewire [$block findBTerm "scan_out\[8\]"] $net
