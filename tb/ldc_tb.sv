@@ -1444,8 +1444,6 @@ module ldc_tb;
   // ==========================================================================
   // Runs
   // ==========================================================================
-  // Sustained workload: with CY lowered by cy_shift (Q12.4) the frame's lines
-  // 0 to 15 are the geometric lines cy_shift / 16 onwards
   // Rows of the fetched segments of a frame's lines, as a histogram
   function automatic void segment_rows(frame_model m, string what);
     int    count [SLOT_ROWS + 1];
@@ -2192,7 +2190,6 @@ module ldc_tb;
     final_check();
   endtask
 
-  // Resets with the bus and the core idle, so no clock gate opens for traffic
   // Registers of a finished frame within versions low to high
   function automatic void expect_snap(int e, int index, int low, int high, string what);
     frame_record_t r;
@@ -2353,6 +2350,7 @@ module ldc_tb;
     final_check();
   endtask
 
+  // Resets with the bus and the core idle, so no clock gate opens for traffic
   task automatic run_gated_reset();
     int unsigned data;
     int cal [CAL_WORDS];

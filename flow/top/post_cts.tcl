@@ -1,6 +1,7 @@
 # ============================================================================
-# post_cts.tcl : top register latency and remote clock sinks
+# post_cts.tcl : top tree latency, memories and remote clock sinks
 # ============================================================================
+
 set block [ord::get_db_block]
 
 proc microns {value} {
@@ -27,17 +28,15 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Register latency against the lanes
 # ----------------------------------------------------------------------------
-# The builder balances the top's registers to each lane's clock pin plus the
-# mean of the view's rise and fall max_clock_tree_path arcs. The lanes'
-# registers take the rise only, between the min and max rise arcs, so the
-# top's registers came out 70 to 90 ps after them. The clock gates hang on
-# the macro tree behind delay chains of their own, and the registers behind
-# them came out 75 ps after the others (run top_12, flat: the fitter's at
-# 566 ps against a register median of 490 ps). Each chain of delay buffers
-# that leads only to registers of clk is shortened until the median
-# arrival of its registers lies within half a buffer of the lanes' mid rise
-# arrival: the lane pins' mean arrival plus the mean of the view's min and
-# max rise arcs.
+# Each chain of delay buffers that leads only to registers of clk is
+# shortened until the median arrival of its registers lies within half a
+# buffer of the lanes' mid rise arrival, which is the lane pins' mean
+# arrival plus the mean of the view's min and max rise arcs. The builder
+# balances the top's registers to the mean of the view's rise and fall max
+# arcs, which put them 70 to 90 ps after the lanes' registers, and the
+# clock gates hang on the macro tree behind chains of their own (the
+# fitter's gated registers at 566 ps against a register median of 490 ps
+# in run top_12, flat).
 set lib [open $::env(LDC_LANE_LIB)]
 set text [read $lib]
 close $lib

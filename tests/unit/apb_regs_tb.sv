@@ -504,7 +504,7 @@ module apb_regs_tb;
     repeat (4) @(posedge pclk);
     write_reg(12'h420, 32'hDEAD_BEEF, 1'b1);
     check_reg(12'h420, 32'h0, 1'b1);
-    // the writes to 0x414 and 0x7EC opened a load, which no commit has closed
+    // Load still open from the writes to 0x414 and 0x7EC
     check_reg(12'h004, 32'h0000_0500);
     check(cal[8] == 32'd8000, "table write during core reset has no effect");
     #1 rst_n = 1'b1;
@@ -605,7 +605,7 @@ module apb_regs_tb;
     check(value > 32'd1000, "PERF_ISSUE counted");
     check_reg(12'h048, 32'd25);
 
-    // A table access waits for the fitter's pass. SRC_SIZE is left uncommitted
+    // A table access waits for the fitter's pass. SRC_SIZE is left uncommitted.
     write_reg(12'h024, {4'h0, 12'd480, 4'h0, 12'd744});
     write_reg(12'h000, 32'h1);
     fork

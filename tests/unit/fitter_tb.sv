@@ -1,5 +1,5 @@
 // ============================================================================
-// fitter_tb.sv : fitter and calibration table against section 6
+// fitter_tb.sv : fitter and calibration table against a reference fit
 // ============================================================================
 module fitter_tb;
   import plan_model_pkg::*;
@@ -317,7 +317,7 @@ module fitter_tb;
           cal[a] = 64'h12345678;
         end
         begin
-          // disturb the borrowed multiplier in some passes
+          // Borrowed multiplier disturbed in some passes
           if (round % 5 == 4) begin
             repeat (30) @(negedge clk);
             req_valid = 1'b1;

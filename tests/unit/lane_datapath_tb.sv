@@ -449,7 +449,7 @@ module lane_datapath_tb #(
     tap_tag      = '0;
     new_coefficients(0);
 
-    // Spec values at phase 32
+    // Kernel weights at phase 32
     if (weight(32, 0) != -16 || weight(32, 1) != 144 || weight(32, 2) != 144 || weight(32, 3) != -16
         || weight(0, 1) != 256) begin
       fail("kernel weight formula");

@@ -1,5 +1,5 @@
 // ============================================================================
-// map_unit_tb.sv : map unit against the section 3.2 arithmetic
+// map_unit_tb.sv : map unit against the reference inverse map
 // ============================================================================
 module map_unit_tb;
   import plan_model_pkg::*;

@@ -37,7 +37,7 @@ package plan_model_pkg;
     return (v >= 64'sd8388608) ? v - 64'sd16777216 : v;
   endfunction
 
-  // Inverse map of section 3.2
+  // Inverse map
   function automatic void map(input coef_t cf, input int x, input int y, input int c,
                               output longint xs, output longint ys);
     longint u, v, uu, vv, uv, d2;
@@ -81,7 +81,7 @@ package plan_model_pkg;
   function automatic void random_coef(output coef_t cf, input int style);
     for (int c = 0; c < 3; c++) begin
       if (style == 0) begin
-        // nominal lens near the panel centre
+        // Nominal lens near the panel centre
         cf.cx[c] = 19200 + $urandom_range(0, 400) - 200;
         cf.cy[c] = 19200 + $urandom_range(0, 400) - 200;
         cf.k1[c] = 64'd209715 + $urandom_range(0, 40000);

@@ -1,5 +1,5 @@
 // ============================================================================
-// planner_tb.sv : planner events against the section 5.1 to 5.3 rules
+// planner_tb.sv : planner events against a reference planner
 // ============================================================================
 module planner_tb;
   import plan_model_pkg::*;
@@ -115,7 +115,7 @@ module planner_tb;
       longint last_limit;
       int     jj;
       last_limit = -1;
-      // points
+      // Points
       jj = 0;
       while (1) begin
         longint x;
@@ -137,7 +137,7 @@ module planner_tb;
         if (longint'(jj) * step >= out_w - 1) break;
         jj++;
       end
-      // intervals
+      // Intervals
       for (int j = 0; j < jj; j++) begin
         longint cmin, cmax, rmin, rmax, a, b, p;
         bit     none;
@@ -149,7 +149,7 @@ module planner_tb;
         if (!none) begin
           a = floor_div((cmin > 0) ? cmin : 0, 24);
           b = floor_div((cmax < src_w - 1) ? cmax : src_w - 1, 24);
-          // close segments wholly below the interval, lowest first
+          // Close segments wholly below the interval, lowest first
           open_q.sort() with (item.col);
           while (open_q.size() > 0 && open_q[0].col < a) begin
             close_seg(open_q[0], fbit, line, src_h);
@@ -168,7 +168,7 @@ module planner_tb;
               retouched++;
             end else begin
               if (open_q.size() == 4) begin
-                // the planner's fallback for a full window
+                // Fallback for a full window
                 open_q.sort() with (item.col);
                 close_seg(open_q[0], fbit, line, src_h);
                 closed[open_q[0].col] = 1;
@@ -180,7 +180,7 @@ module planner_tb;
             end
           end
         end
-        // limit after interval j
+        // Limit after interval j
         begin
           longint k;
           k = j;
@@ -194,7 +194,7 @@ module planner_tb;
           end
         end
       end
-      // end of line
+      // End of line
       open_q.sort() with (item.col);
       while (open_q.size() > 0) begin
         close_seg(open_q[0], fbit, line, src_h);

@@ -2,9 +2,6 @@
 # ============================================================================
 # run_top_fetch.sh : build and run the fetch, AXI and broadcast benches
 # ============================================================================
-# Each bench runs once as is, where it must pass, and once with +break,
-# where its checker must report the planted fault. The fetch bench also runs
-# its short-frame case, and must fail against seeded faults of the unit.
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top_fetch/sim}
@@ -13,6 +10,8 @@ UNIT=$ROOT/tests/unit
 mkdir -p "$BUILD"
 status=0
 
+# One run that must pass, then one with +break whose checker must report the
+# planted fault
 run_bench() {
   local top=$1
   shift

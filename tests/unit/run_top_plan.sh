@@ -2,7 +2,6 @@
 # ============================================================================
 # run_top_plan.sh : lint, benches and trial timing of the planning units
 # ============================================================================
-# Usage: tests/unit/run_top_plan.sh [--synth]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -48,6 +47,7 @@ bench map_unit_tb $map_rtl $unit/plan_model_pkg.sv $unit/map_unit_tb.sv
 bench planner_tb  $map_rtl $rtl/ldc_planner.sv $unit/plan_model_pkg.sv $unit/planner_tb.sv
 bench fitter_tb   $map_rtl $fit_rtl $models $unit/plan_model_pkg.sv $unit/fitter_tb.sv
 
+# Trial timing only with --synth
 [ "${1:-}" = "--synth" ] || exit 0
 
 # ----------------------------------------------------------------------------

@@ -218,8 +218,8 @@ module ldc_xcheck_tb;
   // ==========================================================================
   // APB accesses
   // ==========================================================================
-  // Each access starts a while after a pclk edge, since the driver expects it
-  // there. An abandoned access counts as a time-out.
+  // The driver must be called at a pclk edge, since it times its outputs
+  // from there. An abandoned access counts as a time-out.
   int timeouts = 0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data);
@@ -386,7 +386,7 @@ module ldc_xcheck_tb;
     core_reset();
     run_frame();
 
-    // APB reset alone; the core finishes its frame and stops
+    // APB reset alone, after which the core finishes its frame and stops
     next_phase("frame_apb_reset");
     pclocks(5);
     apb_reset();
