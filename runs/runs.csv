@@ -35,3 +35,6 @@ lane_09,ldc_lane,3df33e4 (flow 6a95608),6 GDS (routed base),-4.3,-12.4,0.0,0,0,1
 lane_09e,ldc_lane,3df33e4 (flow 6a95608),6 GDS (ECO round on lane_09's routed database; whole sign-off),4.3,0,7.9,0,0,10178.0,lane_09_routed.rst
 top_12a,ldc_top,61e8461 (flow 5916443; lane views of lane_09 at its tree),4 clock tree with the settings of top_11 (read after the tree and stopped in global route; the tree fixes of 0a66994 followed),,,,,,,top_12_tree_balance.rst
 top_12,ldc_top,61e8461 (flow 23d175b; lane views of lane_09 at its tree),6 GDS (routed base; sign-off --only),-38.8,-794,-23.0,0,0,11645.8,top_12_tree_balance.rst
+top_12e,ldc_top,61e8461 (flow 23d175b with the ECO script of 705cff4; lane views of lane_09's ECO round),ECO round on top_12's routed base (repair read setup +4.0 ps; stopped in its detailed routing to free memory for top_13),,,,,,,top_13_tree_memories.rst
+top_13,ldc_top,61e8461 (flow 250da30; placement of top_12; lane views of lane_09's ECO round),6 GDS (routed base; sign-off --only),-53.0,-377,-7.2,0,0,11475.9,top_13_tree_memories.rst
+top_13e,ldc_top,61e8461 (flow 250da30; placement of top_12; lane views of lane_09's ECO round),6 GDS (ECO round on top_13's routed database; whole sign-off SIGNOFF FAIL on the static drop),-16.4,-26,3.9,0,0,11350.1,top_13_tree_memories.rst

@@ -138,6 +138,12 @@ The static drop passes on both rails for the first time::
 Its worst point is still a clock buffer between the staging buffers, with
 little margin (top_11 base: VDD 2.75%, VSS 3.00%).
 
+Correction, from the whole run on run top_13: this ``--only`` run left out
+the power check, so the drop analysis gave the four lanes no power and left
+their current out. With each lane drawing its 99.1 mW, the top's drop is
+6.03% on VDD and 4.52% on VSS (run top_13, ECO round), so the drop does
+not pass, and neither figure above is the top's drop.
+
 The table gives the project's checks on the routed base.
 
 ===========================  =====================  =====================
