@@ -15,13 +15,10 @@ with signal pins on its north, west and south edges, a power mesh on M8 and
 M9 that lands directly on the chip's bumps, and every third M7 track left
 free for chip routing across the block.
 
-Figures measured on a layout name their run. Those of run ``top_11`` were
+Figures measured on a layout name their run. Those of run ``top_13`` were
 read from the database of its ECO round (RTL 61e8461), whose lanes are
-those of the ECO round of run ``lane_07``. The top's static IR drop comes
-from the base database of run ``top_11``, before its ECO round. The lane
-of run ``lane_09`` comes from the same floorplan scripts with a changed
-bank grid halo; the lane figures of section 9 come from its ECO round. Each figure will be replaced
-by that of the next routed run.
+those of the ECO round of run ``lane_09``. Each figure will be replaced by
+that of the next routed run.
 
 1.1 Views
 ---------
@@ -65,7 +62,7 @@ that rests on those views is marked (est.).
 2.1 Outline
 -----------
 
-The outline of run ``top_11`` is given in the following table, in um from
+The outline of run ``top_13`` is given in the following table, in um from
 the die's lower left corner. The four lanes (216.000 x 144.720 um each)
 stand 2 x 2 on either side of the spine, with the west channel between the
 two west lanes.
@@ -83,7 +80,7 @@ West channel   1.080 to 217.080     146.880 to 157.680
 -----------
 
 The block has 490 signal pins and none on the east edge. The following table
-gives them by interface, edge and layer in run ``top_11``, with the span of
+gives them by interface, edge and layer in run ``top_13``, with the span of
 the pin centres along the edge in um (x on the north and south edges, y on
 the west edge). The LEF gives each pin's exact place.
 
@@ -139,30 +136,34 @@ either clock.
 3.2 Clock arrival
 -----------------
 
-The following table gives the clock arrival in run ``top_11`` (ECO round)
+The following table gives the clock arrival in run ``top_13`` (ECO round)
 from the clock pin, at the rising edge with the 5% late derate, in ps. It
-was measured in a timing session on the routed database with the flow's
-extraction and the lane views written without driving cells.
+was measured in a timing session for each corner on the routed database
+with the flow's extraction and the lane views written without driving
+cells.
 
 ===============================  ==============  ==============  ==============
 Clock pins                       SS              TT              FF
 ===============================  ==============  ==============  ==============
-Lanes' ``clk`` (four)            176.1 to 226.3  142.3 to 183.1  125.3 to 160.3
-Top registers, ``clk`` (11,039)  514.3 to 649.5  387.4 to 518.5  318.2 to 447.8
-Top registers, ``clk``, mean     567.1           437.9           367.2
-Port registers, ``clk`` (468)    548.1 to 646.4  421.9 to 515.4  352.6 to 444.5
-Port registers, ``clk``, mean    572.8           443.8           373.2
-Spine memories (three)           540.4 to 599.3  412.7 to 460.0  342.4 to 382.8
-Registers, ``pclk`` (621)        272.0 to 305.0  210.9 to 242.6  177.0 to 209.0
-Registers, ``pclk``, mean        284.9           219.9           184.4
-Port registers, ``pclk``, mean   286.0           221.0           185.5
+Lanes' ``clk`` (four)            169.8 to 171.5  134.9 to 136.1  116.4 to 118.1
+Top registers, ``clk`` (11,039)  383.5 to 455.6  299.3 to 356.5  251.0 to 305.2
+Top registers, ``clk``, mean     426.5           331.9           280.2
+Port registers, ``clk`` (468)    409.9 to 448.5  319.6 to 350.8  269.9 to 297.5
+Port registers, ``clk``, mean    427.4           334.1           283.0
+Spine memories (three)           434.3 to 443.3  339.1 to 348.7  286.7 to 296.5
+Registers, ``pclk`` (621)        268.5 to 335.1  207.1 to 260.0  172.9 to 218.8
+Registers, ``pclk``, mean        281.2           216.3           180.9
+Port registers, ``pclk``, mean   282.6           217.7           182.4
 ===============================  ==============  ==============  ==============
 
-The lane's own tree adds 212.4 to 312.7 ps at SS from its ``clk`` pin to its
-registers (the lane's Liberty view). The tree builder balances the top's
-registers to the lane's longest tree path, so the flat tree of run
-``top_11`` (ECO round) has 649.5 ps of insertion and 222.6 ps of skew at
-SS, against the specification's 600 ps and 100 ps (section 9).
+The lane's Liberty view gives 222.1 to 261.4 ps at SS from its ``clk`` pin
+to its registers. The top's registers, the registers behind its clock gates
+and its memories are balanced to the lane pins plus the middle of that
+range. Timed flat through both levels, the lanes' registers arrive about
+257 to 290 ps after their pins, some 30 ps later than the view gives (the
+cause was not read). The flat tree of run ``top_13`` (ECO round) has
+460.2 ps of insertion and 76.7 ps of skew at SS, within the
+specification's 600 ps and 100 ps (Likasite-LDC Specification, section 10.3).
 
 4 Port budgets
 ==============
@@ -197,24 +198,22 @@ block meets the rest of the period less its setup uncertainty. A chip
 register on these paths that is clocked earlier or later than the block's
 mean port register arrival spends the difference from its share. The
 project's constraints take that edge at the clock pin of one register near
-the mean. In run ``top_11`` (ECO round) it arrives as given in the
+the mean. In run ``top_13`` (ECO round) the mean arrives as given in the
 following table, midway between its early and late figures, from the clock
 pin.
 
 =======  ========  ========  ========
 Clock    SS        TT        FF
 =======  ========  ========  ========
-clk      530.3 ps  409.3 ps  343.1 ps
-pclk     265.2 ps  204.6 ps  171.7 ps
+clk      397.6 ps  309.3 ps  261.1 ps
+pclk     260.6 ps  201.0 ps  168.4 ps
 =======  ========  ========  ========
 
 Sign-off also holds every port register within 5% of the period (45.45 ps
-on ``clk``) of that edge. In run ``top_11`` (ECO round), 10 of the 468
-``clk`` port registers arrive later than that at every corner, by up to
-72.9 ps at SS. Nine of them are ``wdata_q`` registers of the AXI master, so
-the AXI budget is not yet met on their paths. The tenth is the output flop
-of the reset synchronizer of gaze port 0, which gates ``gaze0_ready``
-(section 9). Every ``pclk`` port register lies within 10.4 ps of its edge.
+on ``clk``) of that edge. In run ``top_13`` (ECO round) every ``clk`` port
+register lies within 21.7 ps of it at SS, the latest the output flop of
+the gaze 1 reset synchronizer, and every ``pclk`` port register within
+8.9 ps.
 
 The AXI port uses IDs 0 and 1, one for each eye, and needs each ID's
 responses in request order. It issues INCR bursts of at most six 16-byte
@@ -228,11 +227,11 @@ The block has one supply pair, VDD and VSS, and takes it from the chip's
 bumps on its own M9 straps. Each rail has a bump every 50 um in x and in y,
 and the two rails are offset by 25 um in both. VDD bumps stand at
 (25 + 50 i, 25 + 50 j) um and VSS bumps at (50 + 50 i, 50 + 50 j) um from
-the die's lower left corner, 60 of each on the outline of run ``top_11``.
+the die's lower left corner, 60 of each on the outline of run ``top_13``.
 Sign-off feeds each bump at three points 6 um apart on the M9 strap under
 its 16 um pad.
 
-The straps of run ``top_11`` are given in the following table, in um from
+The straps of run ``top_13`` are given in the following table, in um from
 the die's lower left corner. Each rail has 28 straps on M8 and 10 on M9.
 
 =====  ====  ==========  =====  =====  ============  ===================
@@ -251,14 +250,13 @@ The static IR drop limit is 3% of the supply on each rail, counted from the
 bumps. It is split into 2.5% at the top and 0.5% inside a lane, since the
 drops of the two levels add (Likasite-LDC Specification, section 10.3). The
 lane measures 0.477% on VDD and 0.561% on VSS in the ECO round of run
-``lane_09`` (est.), both worst at a clock tree buffer. Sign-off measured the top on the base database of run
-``top_11``, before its ECO round, at 2.748% on VDD and 2.990% on VSS
-(est.), over the 2.5% share on both rails (section 9). The worst drops lie
-at clock buffers between the two staging buffers, near (259, 207) um on VDD
-and (259, 220) um on VSS. The routed base of run ``top_12``, whose
-tree has three fewer delay buffers there, measures 2.428% on VDD and
-2.438% on VSS (est.), within the share, worst at a clock buffer near
-(260, 242) um.
+``lane_09`` (est.), both worst at a clock tree buffer. Sign-off measured the
+top on the ECO round of run ``top_13``, with each lane drawing its 99.1 mW
+(466 mW in all), at 6.03% on VDD and 4.52% on VSS (est.), far over the
+2.5% share on both rails (section 9). Both worst points lie inside a lane's
+outline, near (400, 74) um in ``u_lane3`` on VDD and (109, 74) um in
+``u_lane2`` on VSS. Earlier figures of the top (2.43% and 2.44% in run
+``top_12``) left the lanes' current out and do not hold.
 
 6 Routing over the block
 ========================
@@ -268,11 +266,11 @@ tree has three fewer delay buffers there, measures 2.428% on VDD and
 
 Every third M7 track over the whole die is kept free of the block's shapes,
 power stubs included, for chip routing that crosses the block. The tracks
-are vertical. Their positions in run ``top_11`` are given in the following
+are vertical. Their positions in run ``top_13`` are given in the following
 table, in um from the die's lower left corner.
 
 =========================  ===========================================
-Item                       Run ``top_11``
+Item                       Run ``top_13``
 =========================  ===========================================
 M7 track pitch             0.064, first track at x = 0.016
 Reserved tracks            x = 0.016 + 0.192 k, k = 0 to 2,652
@@ -293,20 +291,20 @@ and below, and M8 and M9 carry its mesh.
 
 The following table gives the three manufacturability rules (Likasite-LDC
 Specification, section 10.4) as measured by the project's rule check on the
-ECO database of run ``top_11``.
+ECO database of run ``top_13``.
 
 ==================  ============================  ============================
-Rule                Requirement                   Run ``top_11``
+Rule                Requirement                   Run ``top_13``
 ==================  ============================  ============================
-Clock trunk layers  nets above the leaf buffers   332.6 um of trunk wire on M2
+Clock trunk layers  nets above the leaf buffers   173.1 um of trunk wire on M2
                     on M5 to M7                   to M4 beyond pin access, on
-                                                  106 nets (open)
+                                                  100 nets (open)
 Padding             one free site on each side    0 of 10,017 cells without it
                     of every cell with five or
                     more signal pins
 M7 reserve          every third track free        2,653 of 2,653 reserved
-                                                  tracks free, 7,805 of 7,958
-                                                  M7 tracks (98.1%) free of
+                                                  tracks free, 7,773 of 7,958
+                                                  M7 tracks (97.7%) free of
                                                   signal and clock wiring
 ==================  ============================  ============================
 
@@ -357,7 +355,7 @@ The block has nine scan chains, eight on ``clk`` and one on ``pclk``. A
 ``clk`` chain runs from its scan input through a segment of the spine's
 flops, then through one chain of a north lane and the same chain of the
 lane south of it, to its scan output on the south edge. The following table
-gives the chains as traced in the ECO database of run ``top_11``, 45,480
+gives the chains as traced in the ECO database of run ``top_13``, 45,480
 flops in all.
 
 =====  =====  ==============================================  ======
@@ -382,7 +380,7 @@ Chain  Clock  Path (flops)                                    Flops
 Every scan flop has an inverting output only, and no chain holds another
 inverter, so the chains of odd length (2, 5, 7 and 8) invert and the
 others do not. The synchronizers' flops are on no chain. The shift
-simulation passes through all nine chains on the netlists of run ``top_11``
+simulation passes through all nine chains on the netlists of run ``top_13``
 (ECO round).
 
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high, and
@@ -392,42 +390,38 @@ only while both clocks are stopped, and it must be low in functional mode.
 9 Open items
 ============
 
-The block is not signed off. The sign-off command ran on the ECO round of
-run ``top_11`` with every physical and timing check but DRC, and found
-LVS, crossings, equivalence with the synthesized netlist, structure,
-routing, power and the grid passing; DRC passed on run ``top_10`` and was
-not run again. The items still open are given in plain terms in the
-following table, with the run that measured each. Timing figures on paths
-through a memory are estimates.
+The block is not signed off. The sign-off command's whole run on the ECO
+round of run ``top_13`` found DRC, LVS, equivalence with the synthesized
+netlist, crossings, structure, the clocks, slew, hold, power, routing and
+the grid passing. The items still open are given in plain terms in the
+following table, with the run that measured each.
+Timing figures on paths through a memory are estimates.
 
 ====================  ========================================================
 Item                  State
 ====================  ========================================================
-Setup at SS           misses by 14.8 ps on 8 endpoints (``top_11`` ECO
-                      round). Hold is met in every mode and corner.
-Slew                  4 pins exceed 320 ps at SS, the worst 328.6 ps
-                      (``top_11`` ECO round).
-Port register skew    10 ``clk`` port registers arrive up to 72.9 ps after
-                      the mean against 45.45 ps (``top_11`` ECO round). The
-                      lane's port registers are within 13.0 ps of their
-                      mean (``lane_09`` ECO round).
-Clock slew            173.5 ps at TT against 60 ps at three pins of the
-                      gaze 1 reset synchronizer, which stands in the west
-                      channel (``top_11`` ECO round).
-Flat clock tree       649.5 ps insertion against 600 ps and 222.6 ps skew
-                      against 100 ps at SS (``top_11`` ECO round). Flat setup
-                      -14.8 ps and hold -15.3 ps at SS (est.).
-Static IR drop, top   VDD 2.748% and VSS 2.990% against 2.5% in the base
-                      database of ``top_11``; 2.428% and 2.438% in the
-                      routed base of ``top_12`` (est., section 5).
+Setup at SS           misses by 16.4 ps on 3 endpoints (``top_13`` ECO round),
+                      the worst from the broadcaster's staging word choice
+                      into its fill data register. Hold and slew are met in
+                      every mode and corner, and flat timing through both
+                      levels misses on the same paths only.
+Lane abstract         the layout of ``top_13`` was placed with the lane LEF
+                      written at the lane's clock tree stage, whose
+                      obstructions differ slightly from the routed lane's.
+                      A top rebuilt from synthesis against the routed views
+                      clears it.
+Static IR drop, top   VDD 6.03% and VSS 4.52% against 2.5%, with each lane
+                      drawing its power, both worst inside a lane's outline
+                      (``top_13`` ECO round, est., section 5).
 Static IR drop, lane  VSS 0.561% against 0.5%, at a clock tree buffer
                       (``lane_09`` ECO round, est.).
-Clock trunk layers    332.6 um of trunk wire on M2 to M4 in the top
-                      (``top_11`` ECO round) and 113.9 um in the lane
+Clock trunk layers    173.1 um of trunk wire on M2 to M4 in the top
+                      (``top_13`` ECO round) and 113.9 um in the lane
                       (``lane_09`` ECO round).
-Match with the RTL    634 registers' next states differ and 173 RTL
-                      registers have no partner in the netlist (``top_11``
-                      ECO round); the causes left have not been read.
+Match with the RTL    registers that synthesis merged, widened or copied
+                      into memory read ports cannot be paired with the RTL
+                      (934 open points in ``top_12``); the fixes wait for
+                      the next synthesis.
 Steepest lines        issue 61.1% against 95% from 768 x 768 buffers (bench).
                       While this run fails, coverage and mutants are not
                       judged.

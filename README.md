@@ -15,10 +15,11 @@ pixel streams. The design is built for ASAP7 with OpenROAD-flow-scripts.
 The picture is the routed lane of run `lane_09` (ECO round): the eight
 tile-cache banks stand in two groups in the west half, each pair of columns
 facing a shared channel, and the map and filter pipeline fills the east half
-up to the port edge that faces the spine. The routed top of run `top_11`
-(ECO round) is in `runs/top_11_routed.png`: the four lanes around the spine,
+up to the port edge that faces the spine. The routed top of run `top_13`
+(ECO round) is in `runs/top_13_routed.png`: the four lanes around the spine,
 the staging buffers at its north end and the merges at its south end
-(earlier tops in `runs/top_10_routed.png` and `runs/top_07_placed.png`).
+(earlier tops in `runs/top_12_routed.png`, `runs/top_11_routed.png` and
+`runs/top_07_placed.png`).
 
 **Status: not signed off.** The specification, models, RTL and bench are
 complete. Eleven of the bench's twelve runs pass; the steepest lines' issue
@@ -37,42 +38,30 @@ buffers (0.561% against 0.5%) and 113.9 um of clock trunk wire below M5,
 besides the bench items above. Its whole `signoff run` ends SIGNOFF OPEN,
 with every failing item on the pending list.
 
-The top (run `top_11`, RTL 61e8461) is routed to GDS with no
-detailed-routing violation and has taken its first ECO round. On that
-database the sign-off command (run with `--only`, leaving out DRC and the
-bench-based checks; not a whole run) misses setup by 14.8 ps at eight
-endpoints and the slew limit at four pins by 8.6 ps, and passes hold in
-every mode and corner, equivalence, crossings, structure, the grid, LVS,
-power and routing. The distributed core reset took the worst setup path from
--119.0 ps (run `top_10`) to -32.1 ps before the ECO round. The top also
-misses the AXI port registers' skew (up to 72.9 ps against 45.45 ps), the
-clock slew at the gaze 1 reset synchronizer (173.5 ps at TT), the static
-drop (VDD 2.75% and VSS 3.00% against 2.5%, first measured now that each
-rail's M9 straps lie under its own bumps) and the RTL comparison (634
-registers). DRC was not run on it (run `top_10` passed it). In run `top_11`,
-flat timing through both levels misses the 600 ps insertion and the 100 ps
-skew limits, because the lanes' banks are clocked up to about 100 ps before
-their latest registers and the top's north-end registers up to 70 ps after
-the median top register.
-
-Run `top_12` (flow 23d175b) rebuilt the top against the lanes of run
-`lane_09` with a tree balanced to the lanes' registers. The tree builder had
-balanced the top's registers to the mean of the lane view's rise and fall
-latency, about 70 ps after the lanes' registers, so the top's tree script
-now takes delay buffers out of the register branch until the two meet;
-branch buffers are placed without obstruction awareness and each remote
-clock sink gets a buffer beside it. It routed with no violation. On its
-routed base, without an ECO round, the sign-off command (`--only`, not a
-whole run) passes the clocks check in full (AXI port registers' skew and the
-clock slew at the reset synchronizers) and the static drop (VDD 2.43%, VSS
-2.44%) and misses setup by 38.8 ps on 62 endpoints, hold by 23.0 ps on two
-endpoints, the worst a scan input behind the fitter's clock gate, and the
-slew limit at 72 pins, the worst at two port input buffers. The flat tree
-through both levels now meets the 600 ps insertion limit (585.1 ps) and, at
-FF, the skew limit (85.0 ps); at SS the skew is 145.8 ps, between the lanes'
-earliest registers and the staging buffers' clock pins. No ECO round, DRC,
-LVS or whole sign-off run was made on it. The targets table gives the
-figures of both runs.
+The top's latest run is `top_13` (RTL 61e8461, flow 250da30). It keeps the
+synthesis and placement of run `top_12` and builds the clock tree again
+against the routed lane views of run `lane_09`: the memories are held off
+the macro tree and hang on the register tree's leaf nets, and every chain of
+delay buffers ahead of the registers and the clock gates is trimmed to the
+lanes' register arrival. It routed with no violation and took its ECO round.
+Flat timing through both levels now holds the insertion and skew limits
+(460.2 ps and 76.7 ps at SS, against 585.1 ps and 145.8 ps in run `top_12`)
+and hold at both corners. On the ECO round, the sign-off command's whole run
+ends SIGNOFF FAIL with 20 checks passing, DRC, LVS, equivalence,
+crossings, the clocks, slew, power and routing among them. Setup misses by
+16.4 ps on three endpoints of the broadcaster's staging word choice and the
+AXI master, and hold is met. The one failing item that was not on the
+pending list is the static drop: with each lane drawing its 99.1 mW it is
+6.03% on VDD and 4.52% on VSS against 2.5%. The earlier figures of 2.4% to
+3.0% came from runs without the power check, in which the lanes drew
+nothing, so the drop is open again and listed. Because the
+placement was made with the lane abstract of lane_09's clock tree stage,
+the sign-off finds the layout's lane obstructions different from the
+routed lane's LEF, an item that a top synthesized against the routed views
+clears. The RTL comparison's 934 open points were traced to registers that
+synthesis merged, widened or copied into memory read ports
+(`runs/top_12_rtl_comparison.rst`); the fixes wait for the next synthesis of
+the top.
 
 ## Targets and measured results
 
@@ -92,26 +81,26 @@ are estimates.
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit d50d62c |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
 | Core clock, lane, routed | 909 ps | setup +4.3 ps at SS, hold +7.9 ps at FF (sign-off, routed, after the ECO round) | met | run `lane_09` ECO round (RTL 3df33e4, flow 6a95608), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_11`: routed -32.1 ps (58 endpoints), after the ECO round -14.8 ps (8 endpoints), hold met in every mode and corner; run `top_12`: routed -38.8 ps (62 endpoints) and hold -23.0 ps (2 endpoints), no ECO round (sign-off, `--only`) | open | runs `top_11` (RTL and flow 61e8461, lane views and ECO round of d5cfe61) and `top_12` (flow 23d175b, lanes of run `lane_09`), `runs/top_11_reset_and_tree.rst`, `runs/top_12_tree_balance.rst` |
+| Core clock, top | 909 ps | run `top_13` after its ECO round: setup -16.4 ps (3 endpoints, the broadcaster's staging word choice), hold and slew met in every mode and corner; routed base -53.0 ps (34 endpoints) | open | run `top_13` (flow 250da30, lanes of run `lane_09`), whole sign-off, `runs/top_13_tree_memories.rst` |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
-| Top size | 15,000 cells (planned 126,000 at RTL freeze) | 72,244 cells at synthesis with buffers, 63,347 without buffers and ties | within the planned size | run `top_11` (61e8461) |
+| Top size | 15,000 cells (planned 126,000 at RTL freeze) | 72,244 cells at synthesis with buffers, 63,347 without buffers and ties | within the planned size | run `top_13` (61e8461), whole sign-off |
 | Lane utilization, routed | 52% | 51.8% | met | run `lane_09` ECO round (6a95608) |
-| SLVT share | at most 28% of cells | lane 12.7%, top 9.8%, chip 12.0% of 368,120 cells, routed | met | runs `lane_09` ECO round and `top_12` |
+| SLVT share | at most 28% of cells | lane 12.7%, top 9.9%, chip 12.0% of 366,234 cells, routed | met | runs `lane_09` and `top_13` ECO rounds |
 | Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 30.1 ps slow, 35.4 ps fast; port registers within 13.0 ps of their mean | met | run `lane_09` ECO round (6a95608), `make flat-sta-lane` and sign-off |
-| Insertion delay and skew, flat | 600 ps and 100 ps | lane alone 285.4 ps and 30.1 ps slow (run `lane_09` ECO round); flat through the routed top of run `top_12`: 585.1 ps and 145.8 ps slow, 85.0 ps skew fast (setup -38.8 ps, hold -30.6 ps flat at SS); run `top_11`'s ECO round: 649.5 ps and 222.6 ps | insertion met, skew open at SS | runs `lane_09`, `top_11` and `top_12`, `make flat-sta-lane` and `make flat-sta-top` |
+| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_13` (ECO round): 460.2 ps and 76.7 ps slow, 326.7 ps and 75.8 ps fast; flat setup -16.4 ps at SS on the same paths as the top's own, flat hold +11.8 ps slow and +7.1 ps fast (run `top_12`: 585.1 ps and 145.8 ps slow); lane alone 285.4 ps and 30.1 ps slow | met (flat setup open) | runs `lane_09` and `top_13` ECO rounds, `make flat-sta-top` |
 | Static IR drop, lane | 0.5% of the 3% | VSS 0.561% and VDD 0.477%, both at a clock tree buffer; the drop beside the banks' grid halo (0.985% in run `lane_07`) is gone | open (VSS) | run `lane_09` ECO round, `runs/signoff.csv` |
-| Static IR drop, top | 2.5% of the 3% | VDD 2.428%, VSS 2.438% from the specification's bump sources, worst at a clock buffer between the staging buffers (run `top_11`: 2.75% and 3.00%) | met (small margin) | run `top_12` routed base, sign-off `--only` |
-| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 113.9 um on 85 nets in the lane (72.8 um before its ECO round; 236.5 um in run `lane_07`), 179.0 um on 107 nets in the top (332.6 um in run `top_11`) | open | runs `lane_09` ECO round and `top_12` |
-| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 10,017 in the top | met | runs `lane_09` ECO round and `top_12` |
-| M7 reserve on the top | a third free | all 2,653 reserved tracks free; 98.1% of all M7 tracks free of signal and clock wiring | met | runs `top_11` ECO round and `top_12` |
-| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops (run `lane_07` ECO round); top: 9 chains, 45,480 flops through the four lanes (run `top_11` ECO round); both on the routed netlists | met | `make scan-shift` |
+| Static IR drop, top | 2.5% of the 3% | VDD 6.03%, VSS 4.52% from the specification's bump sources with each lane drawing its 99.1 mW, both worst inside a lane's outline; the earlier 2.43% and 2.44% (run `top_12`) and 2.75% and 3.00% (run `top_11`) came from `--only` runs without the power check, which left the lanes' current out | open | run `top_13` ECO round, whole sign-off |
+| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 113.9 um on 85 nets in the lane (72.8 um before its ECO round; 236.5 um in run `lane_07`), 173.1 um on 100 nets in the top (179.0 um in run `top_12`, 332.6 um in run `top_11`) | open | runs `lane_09` and `top_13` ECO rounds |
+| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 10,017 in the top | met | runs `lane_09` and `top_13` ECO rounds |
+| M7 reserve on the top | a third free | all 2,653 reserved tracks free; 97.7% of all M7 tracks free of signal and clock wiring | met | run `top_13` ECO round |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops; top: 9 chains, 45,480 flops through the four lanes; both on the routed netlists | met | `make scan-shift` on the ECO rounds of runs `lane_09` and `top_13` |
 | Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of 61e8461 |
 | Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the lane's ECO round and the ECO round of `top_11`; `make check-views` passes on both (LEF pins on their GDS pins, Liberty arcs within 1% of routed timing, cell and port counts, SDC port slacks) | met | commit d5cfe61, runs `lane_07` and `top_11` ECO rounds |
-| Continuous integration | about 20 minutes | whole `.ci/run` 38 min 30 s from a clean clone with an empty HOME, with a detailed route and a sign-off run beside it on the same machine (22 min without them in an earlier session) | near | `.ci/run`, commit 0277573 |
-| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_09`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top: no whole run of `top_11` or `top_12` (`--only` results above); run `top_10`'s whole run SIGNOFF FAIL | open | lane recorded at commit 0277573 and `top_10` at c8f5928 in `runs/signoff.csv`; `signoff/pending` |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_09` and `top_13`; `make check-views` passes on both (LEF pins on their GDS pins, Liberty arcs within 1% or 0.5 ps of routed timing, cell and port counts, SDC port slacks equal to the project SDC's) | met | runs `lane_09` and `top_13` ECO rounds, commit 80824dc |
+| Continuous integration | about 20 minutes | whole `.ci/run` 33 min 47 s from a clean clone with an empty HOME, with the top's detailed route beside it on the same machine (22 min without them in an earlier session) | near | `.ci/run`, commit 80824dc |
+| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_09`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_13`: SIGNOFF FAIL, 20 checks pass, failed only the static drop (6.03%, now pending), open setup, the RTL comparison, the lane abstract and the bench items | open | lane recorded at commit 0277573 and the top at commit e0dd070 in `runs/signoff.csv`; the top's run read the pending list before the drop's row was added; `signoff/pending` |
 
 Open items stand in `signoff/pending` with their figures.
 
