@@ -159,7 +159,9 @@ pins, was not read.
 
 A first whole run was stopped early, because the slew row of the pending
 list had nothing left under it and the lane abstract's difference was not
-yet listed. The run above started after both were put right.
+yet listed. The run above started after both were put right. A repeat
+with the drop's row on the pending list was started after it and stopped in
+its DRC, unfinished, so the recorded verdict is the FAIL above.
 
 The table gives the figures before and after, from the sign-off command and
 the project's own checks.
