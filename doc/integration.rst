@@ -401,10 +401,11 @@ Timing figures on paths through a memory are estimates.
 Item                  State
 ====================  ========================================================
 Setup at SS           misses by 16.4 ps on 3 endpoints (``top_13`` ECO round),
-                      the worst from the broadcaster's staging word choice
-                      into its fill data register. Hold and slew are met in
-                      every mode and corner, and flat timing through both
-                      levels misses on the same paths only.
+                      all broadcaster paths from ``ent_row2`` to its fill
+                      data and bank registers. Hold and slew are met in
+                      every mode and corner. Flat timing through both levels
+                      misses on the same worst path and on one AXI master
+                      path (-4.7 ps).
 Lane abstract         the layout of ``top_13`` was placed with the lane LEF
                       written at the lane's clock tree stage, whose
                       obstructions differ slightly from the routed lane's.

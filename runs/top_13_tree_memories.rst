@@ -96,8 +96,8 @@ whole run). The clocks check passes in full. The misses::
   fail slew/func/SS: 75 pins over; worst input153/A 0.4792 ns (at most 0.32), input119/A 0.4455 ns (at most 0.32)
 
 Flat timing through both levels now meets the insertion and skew limits
-at both corners and in both modes. Only setup at SS misses, on the same
-paths as the sign-off view::
+at both corners and in both modes. Only setup at SS misses, with the same
+worst endpoint as the sign-off view::
 
   tree  insertion 460.3 ps at u_lane1/u_issue.g_word[7].shadow[1]$_DFF_P_/CLK
   tree  earliest  383.1 ps at u_broadcaster1.ent_pix[89]$_DFFE_PP_/CLK
@@ -149,9 +149,10 @@ The one failing item outside the list is the static drop::
   fail drop/VDD: 6.0279 % (at most 2.5), 42.2 mV at u_lane3 (400.242, 74.337)
   fail drop/VSS: 4.5159 % (at most 2.5), 31.6 mV at u_lane2 (109.08, 73.953)
 
-The drop figures of top_11 and top_12 (2.75% and 3.00%, 2.43% and 2.44%)
-came from ``--only`` runs that left out the power check, in which each lane
-was given no power, so they left the lanes' current out. With each lane at
+The drop figures of top_12's routed base (2.43% and 2.44%) came from an
+``--only`` run that left out the power check, whose drop script gave each
+lane no power, so they left the lanes' current out. Whether top_11's
+figures (2.75% and 3.00%) counted the lanes was not read. With each lane at
 99.1 mW (466 mW in all) the drop is far over the top's 2.5% share, and the
 row removed after top_12 is on the pending list again. Where the drop
 arises, in the top's M7 stubs and M8 straps over the lanes or at the lanes'
@@ -189,8 +190,11 @@ ECO round's netlists (45,480 flops).
 Open and not checked
 --------------------
 
-- The remaining setup misses are on the broadcaster's staging word choice
-  and the AXI master's beat index. The ECO round's own session read +3.6 ps
+- The remaining setup misses are broadcaster paths from ``ent_row2`` to
+  ``fill_data`` and ``fill_bank`` (sign-off, read in the timing report of
+  the stopped repeat on the same database); flat timing also misses by
+  4.7 ps at ``u_axi_master.g_eye[1].beat_index[7]``, which the top's own
+  view meets. The ECO round's own session read +3.6 ps
   after routing, with estimated parasitics on its 468 rerouted nets, and the
   extracted routes read about 20 ps worse. A second round was not run.
 - The layout keeps top_12's placement, made with the tree-stage lane LEF,

@@ -49,12 +49,12 @@ Flat timing through both levels now holds the insertion and skew limits
 and hold at both corners. On the ECO round, the sign-off command's whole run
 ends SIGNOFF FAIL with 20 checks passing, DRC, LVS, equivalence,
 crossings, the clocks, slew, power and routing among them. Setup misses by
-16.4 ps on three endpoints of the broadcaster's staging word choice and the
-AXI master, and hold is met. The one failing item that was not on the
+16.4 ps on three broadcaster paths from `ent_row2` (to `fill_data` and
+`fill_bank`), and hold is met. The one failing item that was not on the
 pending list is the static drop: with each lane drawing its 99.1 mW it is
-6.03% on VDD and 4.52% on VSS against 2.5%. The earlier figures of 2.4% to
-3.0% came from runs without the power check, in which the lanes drew
-nothing, so the drop is open again and listed. Because the
+6.03% on VDD and 4.52% on VSS against 2.5%. The earlier 2.43% and 2.44% of
+run `top_12` came from a run without the power check, in which the lanes
+drew nothing, so the drop is open again and listed. Because the
 placement was made with the lane abstract of lane_09's clock tree stage,
 the sign-off finds the layout's lane obstructions different from the
 routed lane's LEF, an item that a top synthesized against the routed views
@@ -81,15 +81,15 @@ are estimates.
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit d50d62c |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
 | Core clock, lane, routed | 909 ps | setup +4.3 ps at SS, hold +7.9 ps at FF (sign-off, routed, after the ECO round) | met | run `lane_09` ECO round (RTL 3df33e4, flow 6a95608), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_13` after its ECO round: setup -16.4 ps (3 endpoints, the broadcaster's staging word choice), hold and slew met in every mode and corner; routed base -53.0 ps (34 endpoints) | open | run `top_13` (flow 250da30, lanes of run `lane_09`), whole sign-off, `runs/top_13_tree_memories.rst` |
+| Core clock, top | 909 ps | run `top_13` after its ECO round: setup -16.4 ps (3 broadcaster endpoints, paths from `ent_row2`), hold and slew met in every mode and corner; routed base -53.0 ps (34 endpoints) | open | run `top_13` (flow 250da30, lanes of run `lane_09`), whole sign-off, `runs/top_13_tree_memories.rst` |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
 | Top size | 15,000 cells (planned 126,000 at RTL freeze) | 72,244 cells at synthesis with buffers, 63,347 without buffers and ties | within the planned size | run `top_13` (61e8461), whole sign-off |
 | Lane utilization, routed | 52% | 51.8% | met | run `lane_09` ECO round (6a95608) |
 | SLVT share | at most 28% of cells | lane 12.7%, top 9.9%, chip 12.0% of 366,234 cells, routed | met | runs `lane_09` and `top_13` ECO rounds |
 | Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 30.1 ps slow, 35.4 ps fast; port registers within 13.0 ps of their mean | met | run `lane_09` ECO round (6a95608), `make flat-sta-lane` and sign-off |
-| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_13` (ECO round): 460.2 ps and 76.7 ps slow, 326.7 ps and 75.8 ps fast; flat setup -16.4 ps at SS on the same paths as the top's own, flat hold +11.8 ps slow and +7.1 ps fast (run `top_12`: 585.1 ps and 145.8 ps slow); lane alone 285.4 ps and 30.1 ps slow | met (flat setup open) | runs `lane_09` and `top_13` ECO rounds, `make flat-sta-top` |
+| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_13` (ECO round): 460.2 ps and 76.7 ps slow, 326.7 ps and 75.8 ps fast; flat setup -16.4 ps at SS on the top's worst path, with one AXI master path (-4.7 ps) that the top's own view meets, flat hold +11.8 ps slow and +7.1 ps fast (run `top_12`: 585.1 ps and 145.8 ps slow); lane alone 285.4 ps and 30.1 ps slow | met (flat setup open) | runs `lane_09` and `top_13` ECO rounds, `make flat-sta-top` |
 | Static IR drop, lane | 0.5% of the 3% | VSS 0.561% and VDD 0.477%, both at a clock tree buffer; the drop beside the banks' grid halo (0.985% in run `lane_07`) is gone | open (VSS) | run `lane_09` ECO round, `runs/signoff.csv` |
-| Static IR drop, top | 2.5% of the 3% | VDD 6.03%, VSS 4.52% from the specification's bump sources with each lane drawing its 99.1 mW, both worst inside a lane's outline; the earlier 2.43% and 2.44% (run `top_12`) and 2.75% and 3.00% (run `top_11`) came from `--only` runs without the power check, which left the lanes' current out | open | run `top_13` ECO round, whole sign-off |
+| Static IR drop, top | 2.5% of the 3% | VDD 6.03%, VSS 4.52% from the specification's bump sources with each lane drawing its 99.1 mW, both worst inside a lane's outline; run `top_12`'s 2.43% and 2.44% came from an `--only` run without the power check, whose lanes drew nothing, and whether run `top_11`'s 2.75% and 3.00% counted the lanes was not read | open | run `top_13` ECO round, whole sign-off |
 | Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 113.9 um on 85 nets in the lane (72.8 um before its ECO round; 236.5 um in run `lane_07`), 173.1 um on 100 nets in the top (179.0 um in run `top_12`, 332.6 um in run `top_11`) | open | runs `lane_09` and `top_13` ECO rounds |
 | Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 10,017 in the top | met | runs `lane_09` and `top_13` ECO rounds |
 | M7 reserve on the top | a third free | all 2,653 reserved tracks free; 97.7% of all M7 tracks free of signal and clock wiring | met | run `top_13` ECO round |
