@@ -38,3 +38,4 @@ top_12,ldc_top,61e8461 (flow 23d175b; lane views of lane_09 at its tree),6 GDS (
 top_12e,ldc_top,61e8461 (flow 23d175b with the ECO script of 705cff4; lane views of lane_09's ECO round),ECO round on top_12's routed base (repair read setup +4.0 ps; stopped in its detailed routing to free memory for top_13),,,,,,,top_13_tree_memories.rst
 top_13,ldc_top,61e8461 (flow 250da30; placement of top_12; lane views of lane_09's ECO round),6 GDS (routed base; sign-off --only),-53.0,-377,-7.2,0,0,11475.9,top_13_tree_memories.rst
 top_13e,ldc_top,61e8461 (flow 250da30; placement of top_12; lane views of lane_09's ECO round),6 GDS (ECO round on top_13's routed database; whole sign-off SIGNOFF FAIL on the static drop),-16.4,-26,3.9,0,0,11350.1,top_13_tree_memories.rst
+top_12r,ldc_top,61e8461 (flow 23d175b),sign-off --only rtl on top_12's routed base (633 registers and 58 macro inputs differ; 934 open points traced to synthesis merges and copies),,,,,,,top_12_rtl_comparison.rst
