@@ -54,7 +54,10 @@ export ASAP7_USE_VT        = LVT RVT SLVT
 export ADDER_MAP_FILE      =
 # Without -nofsm, synthesis re-encodes the fetch state machines (3 to 5 bits),
 # and the sign-off RTL comparison then finds their registers without a partner.
-export SYNTH_ARGS          = -noabc -nofsm
+# Without -nordff, memory inference folds the queue heads of the fetch limit
+# queue, the AXI master and the broadcasters' area reads into read ports, and
+# the mapper leaves unnamed copies that the comparison cannot pair.
+export SYNTH_ARGS          = -noabc -nofsm -nordff
 export ABC_AREA            = 0
 
 # The port groups' reset synchronizers are equal, and synthesis would merge
@@ -85,7 +88,7 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export POST_FLOORPLAN_TCL  = $(LDC_ROOT)/flow/top/post_floorplan.tcl
-export POST_PDN_TCL        = $(LDC_ROOT)/flow/rules/m7_reserve.tcl
+export POST_PDN_TCL        = $(LDC_ROOT)/flow/top/post_pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

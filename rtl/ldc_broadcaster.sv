@@ -160,6 +160,10 @@ module ldc_broadcaster
     return (value == 2'd2) ? 2'd0 : value + 1'b1;
   endfunction
 
+  // Kept, so that synthesis does not merge rd_area_addr bits 3 and 7 with
+  // bits 6 and 4, which the three start values make equal, and the RTL
+  // comparison of sign-off can pair every bit by name.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rd_start) begin
       rd_area_addr <= (rd_area == 2'd0) ? 8'd0 : (rd_area == 2'd1) ? 8'd72 : 8'd144;

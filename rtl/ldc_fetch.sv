@@ -103,6 +103,9 @@ module ldc_fetch
   // start the frame, so a register beside the row adder costs nothing.
   logic [11:0] stride_words;
 
+  // Kept, so that synthesis does not merge the two fetch units' equal copies
+  // and the RTL comparison of sign-off pairs each by name.
+  (* keep *)
   always_ff @(posedge clk) begin
     stride_words <= cfg_stride[15:4];
   end
@@ -123,7 +126,9 @@ module ldc_fetch
   logic [SLOTS-1:0]     slot_seen_b;
   logic                 release_lane;
   logic [POS_W-1:0]     release_progress;
-  logic [POS_W-1:0]     slot_release [SLOTS];
+  // Packed, so that synthesis keeps it as registers rather than a memory
+  // that it would widen and rename.
+  logic [SLOTS-1:0][POS_W-1:0] slot_release;
   logic [POS_W-1:0]     held_pos;
   logic [POS_W-1:0]     lead_a;
   logic [POS_W-1:0]     lead_b;

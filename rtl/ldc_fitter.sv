@@ -147,6 +147,10 @@ module ldc_fitter (
     endcase
   endfunction
 
+  // Kept, so that synthesis does not merge the operands' equal low and
+  // sign-extension bits and the RTL comparison of sign-off pairs every
+  // register by name.
+  (* keep *)
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       phase      <= P_IDLE;

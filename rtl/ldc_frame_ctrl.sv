@@ -367,17 +367,16 @@ module ldc_frame_ctrl
   // ==========================================================================
   // Lane configuration buses
   // ==========================================================================
+  // Kept, so that synthesis does not merge the equal copies of lanes 0 and
+  // 1 (2 and 3) and each lane's bus keeps its own registers by name.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_cfg_valid <= '0;
       lane_cfg_addr  <= '0;
       lane_cfg_data  <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        lane_cfg_valid[lane] <= 1'b0;
-
         if (frame_state == FRAME_WORDS) begin
-          lane_cfg_valid[lane] <= 1'b1;
           lane_cfg_addr[lane]  <= CFG_AW'(21) + CFG_AW'(word_index);
           case (word_index)
             3'd0:    lane_cfg_data[lane] <= {cfg_out_h, cfg_out_w};
@@ -388,10 +387,22 @@ module ldc_frame_ctrl
             default: lane_cfg_data[lane] <= CFG_DW'(lane % 2);
           endcase
         end else if (coef_valid && (coef_eye == lane[1])) begin
-          lane_cfg_valid[lane] <= 1'b1;
           lane_cfg_addr[lane]  <= coef_addr;
           lane_cfg_data[lane]  <= coef_data;
         end
+      end
+    end
+  end
+
+  // One block a lane, since keep alone does not stop synthesis from
+  // folding lane 3's valid into lane 2's as a sign extension.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_cfg_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_cfg_valid[lane] <= 1'b0;
+      end else begin
+        lane_cfg_valid[lane] <= (frame_state == FRAME_WORDS) || (coef_valid && (coef_eye == lane[1]));
       end
     end
   end

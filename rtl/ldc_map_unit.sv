@@ -187,8 +187,16 @@ module ldc_map_unit
       late_v   <= new_v;
     end
     if (accept) begin
-      new_color <= req_color;
       new_tag   <= req_tag;
+    end
+  end
+
+  // Kept, so that synthesis does not merge new_color with the tag's low
+  // bits or new_u's sign bits, and the RTL comparison pairs them by name.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      new_color <= req_color;
       new_u     <= 18'({req_x, 4'd0}) - 18'(req_cx);
       new_v     <= 18'({req_y, 4'd0}) - 18'(req_cy);
     end
@@ -291,6 +299,9 @@ module ldc_map_unit
   assign bor_ready = !new_valid && !late_valid;
   assign borrow    = bor_valid && bor_ready;
 
+  // Kept, so that the operands' sign-extension copies stay registers of
+  // their own names.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (borrow) begin
       op_a <= bor_a;
@@ -364,6 +375,8 @@ module ldc_map_unit
   assign vv_term = pr[30-F +: F+2];
   assign d2_sum  = (F+3)'(uu_term) + (F+3)'(vv_term);
 
+  // Kept, so that the result stage's equal low bits are not merged.
+  (* keep *)
   always_ff @(posedge clk) begin
     pp <= result[W-1:0];
     case (done_op)

@@ -128,6 +128,19 @@ comparison found them without a partner. It changes top modules only
 bench runs pass on it as before (workload 95.29%, latency 26 cycles), and
 the four-state reset simulation passes (0 unknown in 84,134 samples).
 
+A third change keeps registers under their RTL names, because the sign-off
+RTL comparison of run `top_13` found 634 registers' next states and 58
+macro inputs differing and 173 registers without a partner, all traced to
+registers that synthesis merged, widened or folded into memory read ports
+(record `runs/top_12_rtl_comparison.rst`). Keep attributes hold the lanes'
+configuration copies (each lane's valid in a block of its own), the fetch
+stride, the broadcasters' area read address and the operand, tag and result
+stages of the map units and the fitter; `slot_release` is a packed array;
+synthesis runs with `-nordff`. It changes top modules only
+(`ldc_frame_ctrl`, `ldc_fetch`, `ldc_broadcaster`, `ldc_map_unit`,
+`ldc_fitter`) and no function: eleven of the twelve bench runs pass as
+before (workload 95.29%, latency 26 cycles).
+
 A candidate change for the steepest lines (six-entry bank write queues and
 eight group buffers in the broadcaster) passes all twelve bench runs, but
 its review found a 635 ps miss in a trial synthesis of the new word choice
