@@ -5,6 +5,10 @@
 .DEFAULT_GOAL := help
 
 include flow/common.mk
+
+# A kept build folder is judged by content after a new checkout: tracked files
+# whose content the folder has seen get that content's first time back.
+CONTENT_TIMES := $(shell $(PYTHON) scripts/content_times.py $(LDC_ROOT)/build)
 include flow/lane.mk
 include flow/top.mk
 include flow/checks.mk

@@ -201,3 +201,11 @@ stages run in `make signoff`.
 | `make own-checks-lane own-checks-top` | utilization, SLVT share, the three rules and flat timing with skew and insertion |
 | `make scan-shift reset-xcheck` | the scan shift simulation of every chain and the four-state reset simulation |
 | `make -k signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the checks above |
+
+Every make run first gives each tracked file whose content the build
+folder has seen the time at which it first saw that content
+(`scripts/content_times.py`, table `build/content_times.json`). A build
+folder kept from an earlier session is then judged by content after a new
+checkout: a stage is redone only when the content of its inputs changed,
+and a long run such as `make -k signoff` goes on from its last finished
+stage in a later session.
