@@ -139,7 +139,8 @@ stages of the map units and the fitter; `slot_release` is a packed array;
 synthesis runs with `-nordff`. It changes top modules only
 (`ldc_frame_ctrl`, `ldc_fetch`, `ldc_broadcaster`, `ldc_map_unit`,
 `ldc_fitter`) and no function: eleven of the twelve bench runs pass as
-before (workload 95.29%, latency 26 cycles).
+before (workload 95.29%, latency 26 cycles), and the four-state reset
+simulation passes (0 unknown in 84,134 samples).
 
 A candidate change for the steepest lines (six-entry bank write queues and
 eight group buffers in the broadcaster) passes all twelve bench runs, but
