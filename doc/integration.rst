@@ -15,9 +15,9 @@ with signal pins on its north, west and south edges, a power mesh on M8 and
 M9 that lands directly on the chip's bumps, and every third M7 track left
 free for chip routing across the block.
 
-Figures measured on a layout name their run. Those of run ``top_13`` were
-read from the database of its ECO round (RTL 61e8461), whose lanes are
-those of the ECO round of run ``lane_09``. Each figure will be replaced by
+Figures measured on a layout name their run. Those of run ``top_14`` were
+read from the database of its ECO round (RTL of commit e83609b), whose
+lanes are those of the ECO round of run ``lane_09``. Each figure will be replaced by
 that of the next routed run.
 
 1.1 Views
@@ -62,7 +62,7 @@ that rests on those views is marked (est.).
 2.1 Outline
 -----------
 
-The outline of run ``top_13`` is given in the following table, in um from
+The outline of run ``top_14`` is given in the following table, in um from
 the die's lower left corner. The four lanes (216.000 x 144.720 um each)
 stand 2 x 2 on either side of the spine, with the west channel between the
 two west lanes.
@@ -70,9 +70,9 @@ two west lanes.
 =============  ===================  ===================
 Area           x                    y
 =============  ===================  ===================
-Die            0 to 509.328         0 to 303.480
-Core           1.080 to 508.248     1.080 to 302.400
-Spine          217.080 to 292.248   1.080 to 302.400
+Die            0 to 510.732         0 to 303.480
+Core           1.080 to 509.652     1.080 to 302.400
+Spine          217.080 to 293.652   1.080 to 302.400
 West channel   1.080 to 217.080     146.880 to 157.680
 =============  ===================  ===================
 
@@ -80,22 +80,22 @@ West channel   1.080 to 217.080     146.880 to 157.680
 -----------
 
 The block has 490 signal pins and none on the east edge. The following table
-gives them by interface, edge and layer in run ``top_13``, with the span of
+gives them by interface, edge and layer in run ``top_14``, with the span of
 the pin centres along the edge in um (x on the north and south edges, y on
 the west edge). The LEF gives each pin's exact place.
 
 ==============  =====  =====  ====  ======================
 Interface       Edge   Layer  Pins  Span along the edge
 ==============  =====  =====  ====  ======================
-clk, rst_n      north  M5     2     256.476 and 256.572
-AXI             north  M5     190   218.940 to 292.188
+clk, rst_n      north  M5     2     257.244 and 257.340
+AXI             north  M5     190   219.420 to 293.628
 Gaze            west   M4     62    146.940 to 152.988
-Gaze            west   M6     6     147.408 to 157.648
+Gaze            west   M6     6     155.472 to 157.648
 pclk, presetn   west   M4     2     152.796 and 152.892
 APB             west   M4     2     157.500 to 157.596
-APB             west   M6     79    146.896 to 157.264
-Pixel           south  M5     128   220.092 to 291.132
-Scan            south  M5     19    217.116 to 292.188
+APB             west   M6     79    146.896 to 157.136
+Pixel           south  M5     128   219.516 to 291.612
+Scan            south  M5     19    217.116 to 293.628
 ==============  =====  =====  ====  ======================
 
 Pins on M4 and M5 stand at least 0.096 um apart (two tracks) and pins on M6
@@ -136,7 +136,7 @@ either clock.
 3.2 Clock arrival
 -----------------
 
-The following table gives the clock arrival in run ``top_13`` (ECO round)
+The following table gives the clock arrival in run ``top_14`` (ECO round)
 from the clock pin, at the rising edge with the 5% late derate, in ps. It
 was measured in a timing session for each corner on the routed database
 with the flow's extraction and the lane views written without driving
@@ -145,25 +145,27 @@ cells.
 ===============================  ==============  ==============  ==============
 Clock pins                       SS              TT              FF
 ===============================  ==============  ==============  ==============
-Lanes' ``clk`` (four)            169.8 to 171.5  134.9 to 136.1  116.4 to 118.1
-Top registers, ``clk`` (11,039)  383.5 to 455.6  299.3 to 356.5  251.0 to 305.2
-Top registers, ``clk``, mean     426.5           331.9           280.2
-Port registers, ``clk`` (468)    409.9 to 448.5  319.6 to 350.8  269.9 to 297.5
-Port registers, ``clk``, mean    427.4           334.1           283.0
-Spine memories (three)           434.3 to 443.3  339.1 to 348.7  286.7 to 296.5
-Registers, ``pclk`` (621)        268.5 to 335.1  207.1 to 260.0  172.9 to 218.8
-Registers, ``pclk``, mean        281.2           216.3           180.9
-Port registers, ``pclk``, mean   282.6           217.7           182.4
+Lanes' ``clk`` (four)            162.4 to 166.0  128.5 to 132.2  110.9 to 115.3
+Top registers, ``clk`` (11,142)  395.3 to 455.1  305.7 to 362.3  256.2 to 312.3
+Top registers, ``clk``, mean     414.5           321.1           269.8
+Port registers, ``clk`` (466)    396.9 to 454.4  307.3 to 361.6  258.1 to 311.5
+Port registers, ``clk``, mean    414.8           322.6           271.9
+Spine memories (three)           422.8 to 443.6  328.9 to 348.9  277.2 to 297.4
+Registers, ``pclk`` (621)        269.8 to 336.2  207.9 to 261.3  173.1 to 220.2
+Registers, ``pclk``, mean        280.9           216.4           181.2
+Port registers, ``pclk``, mean   281.2           216.7           181.6
 ===============================  ==============  ==============  ==============
 
 The lane's Liberty view gives 222.1 to 261.4 ps at SS from its ``clk`` pin
 to its registers. The top's registers, the registers behind its clock gates
 and its memories are balanced to the lane pins plus the middle of that
-range. Timed flat through both levels, the lanes' registers arrive about
-257 to 290 ps after their pins, some 30 ps later than the view gives (the
-cause was not read). The flat tree of run ``top_13`` (ECO round) has
-460.2 ps of insertion and 76.7 ps of skew at SS, within the
-specification's 600 ps and 100 ps (Likasite-LDC Specification, section 10.3).
+range. Timed flat through both levels, the lanes' registers arrive 420.8 to
+456.0 ps from the block's clock pin at SS, about 255 to 294 ps after their
+lane pins and some 30 ps later than the view gives (the cause was not
+read). The flat tree of run ``top_14`` (ECO round) has 456.0 ps of
+insertion and 60.7 ps of skew at SS (324.9 ps and 68.7 ps at FF), within
+the specification's 600 ps and 100 ps (Likasite-LDC Specification,
+section 10.3).
 
 4 Port budgets
 ==============
@@ -198,22 +200,22 @@ block meets the rest of the period less its setup uncertainty. A chip
 register on these paths that is clocked earlier or later than the block's
 mean port register arrival spends the difference from its share. The
 project's constraints take that edge at the clock pin of one register near
-the mean. In run ``top_13`` (ECO round) the mean arrives as given in the
+the mean. In run ``top_14`` (ECO round) the mean arrives as given in the
 following table, midway between its early and late figures, from the clock
 pin.
 
 =======  ========  ========  ========
 Clock    SS        TT        FF
 =======  ========  ========  ========
-clk      397.6 ps  309.3 ps  261.1 ps
-pclk     260.6 ps  201.0 ps  168.4 ps
+clk      386.5 ps  299.4 ps  251.7 ps
+pclk     260.2 ps  201.2 ps  168.7 ps
 =======  ========  ========  ========
 
 Sign-off also holds every port register within 5% of the period (45.45 ps
-on ``clk``) of that edge. In run ``top_13`` (ECO round) every ``clk`` port
-register lies within 21.7 ps of it at SS, the latest the output flop of
-the gaze 1 reset synchronizer, and every ``pclk`` port register within
-8.9 ps.
+on ``clk``) of that edge. In run ``top_14`` (ECO round) every ``clk`` port
+register lies within 35.7 ps of it at SS, the latest an AXI read data
+register (``u_axi_master.wdata_q[78]``), and every ``pclk`` port register
+within 8.4 ps.
 
 The AXI port uses IDs 0 and 1, one for each eye, and needs each ID's
 responses in request order. It issues INCR bursts of at most six 16-byte
@@ -227,36 +229,44 @@ The block has one supply pair, VDD and VSS, and takes it from the chip's
 bumps on its own M9 straps. Each rail has a bump every 50 um in x and in y,
 and the two rails are offset by 25 um in both. VDD bumps stand at
 (25 + 50 i, 25 + 50 j) um and VSS bumps at (50 + 50 i, 50 + 50 j) um from
-the die's lower left corner, 60 of each on the outline of run ``top_13``.
+the die's lower left corner, 60 of each on the outline of run ``top_14``.
 Sign-off feeds each bump at three points 6 um apart on the M9 strap under
 its 16 um pad.
 
-The straps of run ``top_13`` are given in the following table, in um from
-the die's lower left corner. Each rail has 28 straps on M8 and 10 on M9.
+The straps of run ``top_14`` are given in the following table, in um from
+the die's lower left corner. VDD has 56 straps on M8 and VSS 55, and each
+has a narrow one (0.212 um) at the core's south edge, at y = 1.236 (VDD)
+and y = 1.556 (VSS); each rail has 10 straps on M9.
 
 =====  ====  ==========  =====  =====  ============  ===================
 Layer  Net   Direction   Width  Pitch  First centre  Extent
 =====  ====  ==========  =====  =====  ============  ===================
-M8     VSS   horizontal  1.6    10.8   y = 3.08      x 1.205 to 508.139
-M8     VDD   horizontal  1.6    10.8   y = 8.48      x 1.269 to 508.203
+M8     VDD   horizontal  1.7    5.4    y = 3.68      x 1.269 to 509.536
+M8     VSS   horizontal  1.7    5.4    y = 6.38      x 1.205 to 509.652
 M9     VDD   vertical    4.0    50.0   x = 25.00     y 1.071 to 302.409
 M9     VSS   vertical    4.0    50.0   x = 50.00     y 1.071 to 302.409
 =====  ====  ==========  =====  =====  ============  ===================
 
 Each M9 pair starts with VDD, so VDD lies at x = 25 + 50 k under the VDD
-bump columns and VSS at x = 50 + 50 k under the VSS columns.
+bump columns and VSS at x = 50 + 50 k under the VSS columns. The M8 pairs
+repeat at the lanes' M6 pin pitch, and each VDD strap lies over the VDD
+pins of both lane rows. Over each lane, both free M7 tracks between
+reserved ones carry a stub, VSS at x = 0.080 + 0.192 k and VDD at
+x = 0.144 + 0.192 k, joined to the lane's M6 pins below and to the M8
+straps above (section 6.1).
 
 The static IR drop limit is 3% of the supply on each rail, counted from the
 bumps. It is split into 2.5% at the top and 0.5% inside a lane, since the
 drops of the two levels add (Likasite-LDC Specification, section 10.3). The
 lane measures 0.477% on VDD and 0.561% on VSS in the ECO round of run
 ``lane_09`` (est.), both worst at a clock tree buffer. Sign-off measured the
-top on the ECO round of run ``top_13``, with each lane drawing its 99.1 mW
-(466 mW in all), at 6.03% on VDD and 4.52% on VSS (est.), far over the
-2.5% share on both rails (section 9). Both worst points lie inside a lane's
-outline, near (400, 74) um in ``u_lane3`` on VDD and (109, 74) um in
-``u_lane2`` on VSS. Earlier figures of the top (2.43% and 2.44% in run
-``top_12``) left the lanes' current out and do not hold.
+top on the ECO round of run ``top_14``, with each lane drawing its 99.1 mW
+(467 mW in all), at 2.175% on VDD, worst at ``u_lane1``, and 1.691% on VSS,
+worst at a leaf clock buffer (est.), within the 2.5% share. The sign-off
+analysis feeds each lane at the middle of each of its M6 pins, so the
+stubs over the lanes carry that current from there; with one stub pair
+every 3.84 um and M8 straps every 10.8 um, run ``top_13`` read 6.03% and
+4.52%.
 
 6 Routing over the block
 ========================
@@ -266,22 +276,24 @@ outline, near (400, 74) um in ``u_lane3`` on VDD and (109, 74) um in
 
 Every third M7 track over the whole die is kept free of the block's shapes,
 power stubs included, for chip routing that crosses the block. The tracks
-are vertical. Their positions in run ``top_13`` are given in the following
+are vertical. Their positions in run ``top_14`` are given in the following
 table, in um from the die's lower left corner.
 
 =========================  ===========================================
-Item                       Run ``top_13``
+Item                       Run ``top_14``
 =========================  ===========================================
 M7 track pitch             0.064, first track at x = 0.016
-Reserved tracks            x = 0.016 + 0.192 k, k = 0 to 2,652
-Last reserved track        x = 509.200
-Count                      2,653 of 7,958 M7 tracks
+Reserved tracks            x = 0.016 + 0.192 k, k = 0 to 2,659
+Last reserved track        x = 510.544
+Count                      2,660 of 7,980 M7 tracks
 Width kept free            0.032 (one M7 wire), y = 0 to 303.480
 =========================  ===========================================
 
-The block's M7 power stubs lie on the tracks between, at
-x = 1.232 + 3.84 k (VSS) and x = 1.296 + 3.84 k (VDD), and its signal and
-clock wiring keeps to the same two thirds. Chip routing over the block can
+The block's M7 power stubs lie on the tracks between: over the spine and
+the west channel at x = 1.232 + 3.84 k (VSS) and x = 1.296 + 3.84 k (VDD),
+and over the lanes on every free track (section 5), 4,537 tracks in all.
+Its signal and clock wiring keeps to the same two thirds, and none runs on
+M7 over a lane. Chip routing over the block can
 therefore rely on the reserved tracks only, and the block must be placed
 so that they fall on the chip's own M7 tracks. The block's signals use M7
 and below, and M8 and M9 carry its mesh.
@@ -291,20 +303,20 @@ and below, and M8 and M9 carry its mesh.
 
 The following table gives the three manufacturability rules (Likasite-LDC
 Specification, section 10.4) as measured by the project's rule check on the
-ECO database of run ``top_13``.
+ECO database of run ``top_14``.
 
 ==================  ============================  ============================
-Rule                Requirement                   Run ``top_13``
+Rule                Requirement                   Run ``top_14``
 ==================  ============================  ============================
-Clock trunk layers  nets above the leaf buffers   173.1 um of trunk wire on M2
+Clock trunk layers  nets above the leaf buffers   149.1 um of trunk wire on M2
                     on M5 to M7                   to M4 beyond pin access, on
-                                                  100 nets (open)
-Padding             one free site on each side    0 of 10,017 cells without it
+                                                  96 nets (open)
+Padding             one free site on each side    0 of 9,895 cells without it
                     of every cell with five or
                     more signal pins
-M7 reserve          every third track free        2,653 of 2,653 reserved
-                                                  tracks free, 7,773 of 7,958
-                                                  M7 tracks (97.7%) free of
+M7 reserve          every third track free        2,660 of 2,660 reserved
+                                                  tracks free, 7,824 of 7,980
+                                                  M7 tracks (98.0%) free of
                                                   signal and clock wiring
 ==================  ============================  ============================
 
@@ -355,32 +367,28 @@ The block has nine scan chains, eight on ``clk`` and one on ``pclk``. A
 ``clk`` chain runs from its scan input through a segment of the spine's
 flops, then through one chain of a north lane and the same chain of the
 lane south of it, to its scan output on the south edge. The following table
-gives the chains as traced in the ECO database of run ``top_13``, 45,480
+gives the chains as traced in the ECO database of run ``top_14``, 45,583
 flops in all.
 
-=====  =====  ==============================================  ======
-Chain  Clock  Path (flops)                                    Flops
-=====  =====  ==============================================  ======
-0, 1   clk    spine (1,376), then the same chain of           5,608
-              ``u_lane0`` and of ``u_lane2`` (2,116 each)
-2      clk    spine (1,377), then chain 2 of ``u_lane0`` and  5,609
-              of ``u_lane2`` (2,116 each)
-3      clk    spine (1,376), then chain 3 of ``u_lane0`` and  5,610
-              of ``u_lane2`` (2,117 each)
-4, 6   clk    spine (1,376), then chains 0 and 2 of           5,608
-              ``u_lane1`` and of ``u_lane3`` (2,116 each)
-5      clk    spine (1,377), then chain 1 of ``u_lane1`` and  5,609
-              of ``u_lane3`` (2,116 each)
-7      clk    spine (1,377), then chain 3 of ``u_lane1`` and  5,611
-              of ``u_lane3`` (2,117 each)
-8      pclk   APB register bank (568) and the ``pclk`` sides  609
-              of the three handshakes (41)
-=====  =====  ==============================================  ======
+======  =====  ==============================================  ======
+Chain   Clock  Path (flops)                                    Flops
+======  =====  ==============================================  ======
+0 to 2  clk    spine (1,389), then the same chain of           5,621
+               ``u_lane0`` and of ``u_lane2`` (2,116 each)
+3       clk    spine (1,390), then chain 3 of ``u_lane0`` and  5,624
+               of ``u_lane2`` (2,117 each)
+4 to 6  clk    spine (1,389), then chains 0 to 2 of            5,621
+               ``u_lane1`` and of ``u_lane3`` (2,116 each)
+7       clk    spine (1,390), then chain 3 of ``u_lane1`` and  5,624
+               of ``u_lane3`` (2,117 each)
+8       pclk   APB register bank and the ``pclk`` sides of     609
+               the three handshakes
+======  =====  ==============================================  ======
 
 Every scan flop has an inverting output only, and no chain holds another
-inverter, so the chains of odd length (2, 5, 7 and 8) invert and the
-others do not. The synchronizers' flops are on no chain. The shift
-simulation passes through all nine chains on the netlists of run ``top_13``
+inverter, so the chains of odd length (0 to 2, 4 to 6 and 8) invert and
+the others do not. The synchronizers' flops are on no chain. The shift
+simulation passes through all nine chains on the netlists of run ``top_14``
 (ECO round).
 
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high, and
@@ -391,38 +399,35 @@ only while both clocks are stopped, and it must be low in functional mode.
 ============
 
 The block is not signed off. The sign-off command's whole run on the ECO
-round of run ``top_13`` found DRC, LVS, equivalence with the synthesized
-netlist, crossings, structure, the clocks, slew, hold, power, routing and
-the grid passing. The items still open are given in plain terms in the
-following table, with the run that measured each.
-Timing figures on paths through a memory are estimates.
+round of run ``top_14`` found LVS, equivalence with the synthesized
+netlist, the RTL comparison, crossings, structure, the clocks, hold, power,
+the static drop, routing and the grid passing. The items still open are
+given in plain terms in the following table, with the run that measured
+each. Timing figures on paths through a memory are estimates.
 
 ====================  ========================================================
 Item                  State
 ====================  ========================================================
-Setup at SS           misses by 16.4 ps on 3 endpoints (``top_13`` ECO round),
-                      all broadcaster paths from ``ent_row2`` to its fill
-                      data and bank registers. Hold and slew are met in
-                      every mode and corner. Flat timing through both levels
-                      misses on the same worst path and on one AXI master
-                      path (-4.7 ps).
-Lane abstract         the layout of ``top_13`` was placed with the lane LEF
-                      written at the lane's clock tree stage, whose
-                      obstructions differ slightly from the routed lane's.
-                      A top rebuilt from synthesis against the routed views
-                      clears it.
-Static IR drop, top   VDD 6.03% and VSS 4.52% against 2.5%, with each lane
-                      drawing its power, both worst inside a lane's outline
-                      (``top_13`` ECO round, est., section 5).
+Setup at SS           misses by 21.9 ps on 58 endpoints (``top_14`` ECO
+                      round), all from the pixel ready inputs to the merges'
+                      pixel data registers. Hold is met in every mode and
+                      corner. Flat timing through both levels misses the
+                      same paths by 36.5 ps, and hold at FF by 0.6 ps on two
+                      paths into ``u_lane2`` that the lane's view meets.
+Slew                  one pin at 331.5 ps against 320 ps at SS
+                      (``top_14`` ECO round).
+DRC at the lane       the grid's M7 stubs over the lanes end at the lanes'
+edges                 north and south edges 32 nm from the channel's stubs,
+                      and their V7 arrays end flush with them (260 markers
+                      in the windows drawn, ``top_14`` ECO round). The flow
+                      now carries each stub end past the edge; a top run
+                      again from its floorplan clears it.
 Static IR drop, lane  VSS 0.561% against 0.5%, at a clock tree buffer
+                      at the west end of a row segment beside a bank
                       (``lane_09`` ECO round, est.).
-Clock trunk layers    173.1 um of trunk wire on M2 to M4 in the top
-                      (``top_13`` ECO round) and 113.9 um in the lane
+Clock trunk layers    149.1 um of trunk wire on M2 to M4 in the top
+                      (``top_14`` ECO round) and 113.9 um in the lane
                       (``lane_09`` ECO round).
-Match with the RTL    registers that synthesis merged, widened or copied
-                      into memory read ports cannot be paired with the RTL
-                      (934 open points in ``top_12``); the fixes wait for
-                      the next synthesis.
 Steepest lines        issue 61.1% against 95% from 768 x 768 buffers (bench).
                       While this run fails, coverage and mutants are not
                       judged.

@@ -15,16 +15,16 @@ ldc_lane,timed_endpoints,35208
 ldc_lane,wire_length_um,462128
 ldc_top,bench_lane_issue_pct,95.29
 ldc_top,bench_max_latency_cycles,26
-ldc_top,cell_area_um2,11350.1
-ldc_top,core_area_um2,152820
-ldc_top,die_area_um2,154571
+ldc_top,cell_area_um2,11506.8
+ldc_top,core_area_um2,153243
+ldc_top,die_area_um2,154997
 ldc_top,excepted_endpoints,1628
 ldc_top,exceptions,14
-ldc_top,hold_slack_ns,0.00395
+ldc_top,hold_slack_ns,0.005935
 ldc_top,max_delays_ns,0.909
 ldc_top,period_ns,0.909
-ldc_top,power_mw,465.843
-ldc_top,setup_slack_ns,-0.016431
-ldc_top,synth_cells,72244
-ldc_top,timed_endpoints,48736
-ldc_top,wire_length_um,606279
+ldc_top,power_mw,467.037
+ldc_top,setup_slack_ns,-0.02194
+ldc_top,synth_cells,73935
+ldc_top,timed_endpoints,49178
+ldc_top,wire_length_um,623561

@@ -94,3 +94,124 @@ lane's edge to 20 nm, below M7's 32 nm. ``flow/top/post_pdn.tcl`` now
 removes any M7 supply shape below the minimum width and the vias on it
 (2 stubs and 54 vias here) before drawing the M7 reserve, and the run
 restarted from the grid.
+
+Flow
+----
+
+The run went from synthesis to GDS under ``make top-final`` at eight
+threads (RTL and flow of commit e83609b, lanes of run lane_09's ECO round),
+and took its ECO round with ``make top-eco``.
+
+``Synthesis``
+  11,763 flops against 11,660 in run top_13: the kept registers of the
+  RTL comparison record. The spine grew by 1.404 um, so the die is
+  510.732 x 303.480 um (154,997 um2, within the goal of 157,000 um2) and
+  the east lanes stand at x = 293.652 um.
+
+``Clock tree``
+  The tree scripts put the lane pins at 190.5 ps and set the register
+  target to 432.3 ps (top_13: 189.9 and 431.7 ps). The setup repair after
+  the tree ended at -40.2 ps on 61 endpoints, the worst at the merges'
+  pixel data registers (top_13: +0.1 ps); 4,674 hold buffers (5,285).
+
+``Global route``
+  No overflow. The flow's repair ended at +0.004 ps of setup.
+
+``Detailed route``
+  0 violations after 75 minutes at 29.2 GB. The final report of the
+  routed base reads setup -22.4 ps (TNS -780.6 ps) and hold met, the worst
+  path from the input ``pix0_ready`` to ``u_merge0.pix_data[34]``.
+
+``ECO round``
+  Its own session read -29.2 ps before and +4.1 ps after its repair (183
+  changed and 122 new nets, routed with 0 violations); the final report
+  after extraction reads -25.6 ps (TNS -583.4 ps) on the same path. The
+  nets that the round changes or adds have no parasitics in its session
+  until they are routed and extracted, so its own figure reads high
+  (top_13: +3.6 against -16.4 ps).
+
+Sign-off
+--------
+
+The sign-off command's whole run on the ECO round (``--record``, pending
+list of the working tree after the quick runs below) ended SIGNOFF FAIL
+with 21 checks passing, among them LVS, equivalence, the RTL comparison,
+crossings, structure, the clocks, power, the static drop, routing, the grid
+and the lane abstract. A run of the RTL comparison, the macros, power and
+drop checks alone came first and found all four passing, so their pending
+rows (``ldc_top:rtl``, ``ldc_top:macros:lef/ldc_lane``, ``ldc_top:ir``)
+were removed before the whole run.
+
+=====================  ===================================  ===================================
+Item                   Run top_13 (ECO round)               Run top_14 (ECO round)
+=====================  ===================================  ===================================
+Static drop            VDD 6.03%, VSS 4.52% (fail)          VDD 2.175% at ``u_lane1``, VSS
+                                                            1.691% at a leaf clock buffer (pass)
+RTL comparison         634 next states, 58 macro inputs,    every register paired and every
+                       173 and 66 registers unpaired        next state equal (pass); 8 of
+                                                            36,514 points rest on 20,000
+                                                            random cycles
+Lane abstract          12 obstruction differences           pass
+Setup at SS            -16.4 ps on 3 endpoints              -21.9 ps on 58 endpoints (366.5 ps
+                                                            in all), ``pix*_ready`` to the
+                                                            merges' pixel data registers
+Hold                   +3.9 ps                              +5.9 ps (FF)
+Slew                   met                                  1 pin at 331.5 ps against 320 ps
+                                                            (``smp_data_q[14]/D``, SS)
+Port register skew     21.7 ps                              35.7 ps at SS (45.45 ps allowed)
+DRC                    0 markers beyond the stock rules     260 markers in two rules at the
+                                                            lane edges (below)
+Levels                 open                                 fail: the lane's report predates
+                                                            the top's RTL change (below)
+Power                  465.8 mW                             467.0 mW
+Cells at synthesis     72,244                               73,935
+Cell area              11,350.1 um2                         11,506.8 um2
+=====================  ===================================  ===================================
+
+Two checks failed outside the pending list:
+
+``DRC``
+  M7.S.2 (46 markers) and V7.M7.EN.1 (214 markers) in the windows that the
+  deck drew (323 of 1,612), all at the lanes' north and south edges. The
+  lane grids' M7 stubs end at the lane's edge. Where an M8 strap crosses
+  that edge, the V7 array on the stub ends flush with the stub's end, and
+  where the spine grid's stub in the channel continues on the same track,
+  the two ends stand 32 nm apart against 40 nm. ``flow/top/post_pdn.tcl``
+  now carries every lane stub end 48 nm past the lane's edge (4,496 ends
+  on the floorplan of this run), which joins the two stubs and encloses
+  the arrays; it takes effect when the top is run again from its
+  floorplan. Both rules stand in the pending list for the routed database
+  of this run.
+
+``Levels``
+  The check found the lane's sign-off report older than five top RTL
+  files (the third RTL change), which the lane's run counts among its
+  inputs although the lane does not read them. The lane's whole sign-off
+  was run again on the same database to renew its report.
+
+Flat timing and own checks
+--------------------------
+
+Flat timing through both levels (``make flat-sta-top``) gives 456.0 ps of
+insertion and 60.7 ps of skew at SS and 324.9 ps and 68.7 ps at FF (run
+top_13: 460.2 and 76.7 ps at SS). It misses setup at SS by 36.5 ps on the
+same ``pix0_ready`` paths, with the mean arrival taken over the lanes'
+registers too, and hold at FF by 0.6 ps and 0.1 ps on two top-to-lane
+paths into ``u_lane2`` (``cfg_valid_q``, ``rst_n_q``), which the lane's own
+view meets; shift mode passes. SLVT is 11.6% of the top's cells and 12.4%
+of the chip's. The rule check finds 149.1 um of clock trunk wire below M5
+on 96 nets (173.1 um in top_13), every padded cell with its free sites,
+and all 2,660 reserved M7 tracks free (98.0% of all M7 tracks free of
+signal and clock wiring). The scan shift simulation passes through all
+nine chains (45,583 flops) on the routed netlists.
+
+Second ECO round
+----------------
+
+A second round from the first one's extraction, with a setup margin of
+30 ps for the gap above (``make top-eco TOP_ECO_FROM=eco
+TOP_ECO_VARIANT=eco2 TOP_ECO_SPEF=... ECO_SETUP_MARGIN=30``), read the
+same -25.6 ps as the final report at its start and +14.8 ps after its
+repair (412 cells resized, 11 cloned). Its first detailed route was
+stopped by the machine's memory limit while the sign-off run's DRC ran
+beside it, and its second had not finished when this record was written.

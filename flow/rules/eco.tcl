@@ -70,7 +70,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 repair_design -verbose
-repair_timing -setup -setup_margin 4 -verbose
+# The nets that the repair changes or adds carry no parasitics in this
+# session until they are routed and extracted, so its own slack reads high:
+# +4.1 ps here against -25.6 ps after extraction in run top_14 (+3.6 against
+# -16.4 in run top_13). A second round may name a setup margin of that size
+# in LDC_ECO_SETUP_MARGIN (ps).
+set setup_margin 4
+if {[info exists ::env(LDC_ECO_SETUP_MARGIN)] && $::env(LDC_ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(LDC_ECO_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin 8 -verbose
 
 # Only new and resized cells move in the legalization.

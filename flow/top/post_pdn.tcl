@@ -41,4 +41,36 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 908 "Grid clean-up: [llength $slivers] M7 stubs below [expr {$min_w / double([$block getDbUnitsPerMicron])}] um wide and $vias vias on them removed."
 
+# A lane grid's M7 stubs end at the lane's north and south edges, where an
+# M8 strap often crosses the edge. The V7 array there then ends flush with
+# the stub (no enclosure beyond the cut), and where the spine grid's stub in
+# the channel continues on the same track, the two ends stand 32 nm apart
+# against a spacing of 40 nm (V7.M7.EN.1 and M7.S.2 at the lane edges in
+# run top_14's sign-off). Each such stub end is carried 48 nm past the
+# lane's edge, which joins it to a channel stub on the same track and
+# leaves the array enclosed.
+set reach [expr {48 * [$block getDbUnitsPerMicron] / 1000}]
+set carried 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "ldc_lane"} { continue }
+  set bbox [$lane getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m7} { continue }
+        if {[$box xMin] < [$bbox xMin] || [$box xMax] > [$bbox xMax]} { continue }
+        if {[$box yMax] == [$bbox yMax]} {
+          odb::dbSBox_create $swire $m7 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}] STRIPE
+          incr carried
+        }
+        if {[$box yMin] == [$bbox yMin]} {
+          odb::dbSBox_create $swire $m7 [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin] STRIPE
+          incr carried
+        }
+      }
+    }
+  }
+}
+utl::info FLW 909 "Grid clean-up: $carried lane stub ends carried past the lane edges."
+
 source [file join [file dirname [info script]] .. rules m7_reserve.tcl]

@@ -15,19 +15,20 @@ pixel streams. The design is built for ASAP7 with OpenROAD-flow-scripts.
 The picture is the routed lane of run `lane_09` (ECO round): the eight
 tile-cache banks stand in two groups in the west half, each pair of columns
 facing a shared channel, and the map and filter pipeline fills the east half
-up to the port edge that faces the spine. The routed top of run `top_13`
-(ECO round) is in `runs/top_13_routed.png`: the four lanes around the spine,
+up to the port edge that faces the spine. The routed top of run `top_14`
+(ECO round) is in `runs/top_14_routed.png`: the four lanes around the spine,
 the staging buffers at its north end and the merges at its south end
-(earlier tops in `runs/top_12_routed.png`, `runs/top_11_routed.png` and
-`runs/top_07_placed.png`).
+(earlier tops in `runs/top_13_routed.png`, `runs/top_12_routed.png`,
+`runs/top_11_routed.png` and `runs/top_07_placed.png`).
 
 **Status: not signed off.** The specification, models, RTL and bench are
 complete. Eleven of the bench's twelve runs pass; the steepest lines' issue
 rate (61.14% against 95%) fails as a listed miss after a third attempt at
 its cause, and while it fails the sign-off command judges neither coverage
-nor mutants. The RTL was frozen at commit e645ca7; two later changes, the
-table handshake fix and the distributed core reset, followed from a failing
-bench run and a sign-off report (section RTL freeze).
+nor mutants. The RTL was frozen at commit e645ca7; three later changes, the
+table handshake fix, the distributed core reset and the registers kept
+under their RTL names, followed from a failing bench run and sign-off
+reports (section RTL freeze).
 
 The lane's sign-off takes its ECO round (run `lane_09`, ECO variant, with
 the grid halo, clock tree and trunk rule of commit 6a95608). Setup, hold,
@@ -38,30 +39,31 @@ buffers (0.561% against 0.5%) and 113.9 um of clock trunk wire below M5,
 besides the bench items above. Its whole `signoff run` ends SIGNOFF OPEN,
 with every failing item on the pending list.
 
-The top's latest run is `top_13` (RTL 61e8461, flow 250da30). It keeps the
-synthesis and placement of run `top_12` and builds the clock tree again
-against the routed lane views of run `lane_09`: the memories are held off
-the macro tree and hang on the register tree's leaf nets, and every chain of
-delay buffers ahead of the registers and the clock gates is trimmed to the
-lanes' register arrival. It routed with no violation and took its ECO round.
-Flat timing through both levels now holds the insertion and skew limits
-(460.2 ps and 76.7 ps at SS, against 585.1 ps and 145.8 ps in run `top_12`)
-and hold at both corners. On the ECO round, the sign-off command's whole run
-ends SIGNOFF FAIL with 20 checks passing, DRC, LVS, equivalence,
-crossings, the clocks, slew, power and routing among them. Setup misses by
-16.4 ps on three broadcaster paths from `ent_row2` (to `fill_data` and
-`fill_bank`), and hold is met. The one failing item that was not on the
-pending list is the static drop: with each lane drawing its 99.1 mW it is
-6.03% on VDD and 4.52% on VSS against 2.5%. The earlier 2.43% and 2.44% of
-run `top_12` came from a run without the power check, in which the lanes
-drew nothing, so the drop is open again and listed. Because the
-placement was made with the lane abstract of lane_09's clock tree stage,
-the sign-off finds the layout's lane obstructions different from the
-routed lane's LEF, an item that a top synthesized against the routed views
-clears. The RTL comparison's 934 open points were traced to registers that
-synthesis merged, widened or copied into memory read ports
-(`runs/top_12_rtl_comparison.rst`); the fixes wait for the next synthesis of
-the top.
+The top's latest run is `top_14` (RTL and flow of commit e83609b, lanes of
+run `lane_09`'s ECO round), rebuilt from synthesis against the routed lane
+views. Two changes against run `top_13` went in: a grid that feeds the
+lanes' current (an M7 stub on every free track over each lane, M8 straps
+of 1.7 um every 5.4 um with VDD over the lanes' VDD pins), which takes the
+static drop from 6.03% to 2.18% on VDD and from 4.52% to 1.69% on VSS; and
+the RTL and synthesis changes that keep registers under their RTL names,
+with which the sign-off RTL comparison passes (`runs/top_14_grid.rst`). The
+top was placed with the routed lane LEF, so the lane abstract now matches.
+It routed with no violation and took its ECO round. Flat timing through
+both levels holds 456.0 ps of insertion and 60.7 ps of skew at SS. The
+sign-off command's whole run on the ECO round ends SIGNOFF FAIL with 21
+checks passing. Two checks failed outside the pending list: DRC, with M7
+spacing and V7 enclosure markers where the new grid's M7 stubs end at the
+lanes' north and south edges (the flow now carries those ends past the
+edge, which takes effect when the top is run again from its floorplan),
+and the levels check, which found the lane's sign-off report older than
+the top's RTL change and so stale.
+Setup misses by 21.9 ps on 58 endpoints, all on the paths from the pixel
+ready inputs to the merges' pixel data registers (500 ps of port budget and
+about 325 ps of logic), and one pin exceeds the 320 ps slew bar by 11.5 ps;
+the ECO round read both as met in its own session, because the nets it
+changes carry no parasitics until they are routed and extracted. A second
+round from the first one's extraction, with a setup margin of that gap, is
+the next step (section Use, `make top-eco` with `ECO_SETUP_MARGIN`).
 
 ## Targets and measured results
 
@@ -81,26 +83,26 @@ are estimates.
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit d50d62c |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
 | Core clock, lane, routed | 909 ps | setup +4.3 ps at SS, hold +7.9 ps at FF (sign-off, routed, after the ECO round) | met | run `lane_09` ECO round (RTL 3df33e4, flow 6a95608), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_13` after its ECO round: setup -16.4 ps (3 broadcaster endpoints, paths from `ent_row2`), hold and slew met in every mode and corner; routed base -53.0 ps (34 endpoints) | open | run `top_13` (flow 250da30, lanes of run `lane_09`), whole sign-off, `runs/top_13_tree_memories.rst` |
+| Core clock, top | 909 ps | run `top_14` after its ECO round: setup -21.9 ps on 58 endpoints, all from the pixel ready inputs to the merges' pixel data registers; hold met in every mode and corner (+5.9 ps); one pin 11.5 ps over the 320 ps slew bar; routed base -22.4 ps (ORFS final report) | open | run `top_14` (commit e83609b, lanes of run `lane_09`), whole sign-off, `runs/top_14_grid.rst` |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
-| Top size | 15,000 cells (planned 126,000 at RTL freeze) | 72,244 cells at synthesis with buffers, 63,347 without buffers and ties | within the planned size | run `top_13` (61e8461), whole sign-off |
+| Top size | 15,000 cells (planned 126,000 at RTL freeze) | 73,935 cells at synthesis with buffers, 64,865 without buffers and ties | within the planned size | run `top_14` (e83609b), whole sign-off |
 | Lane utilization, routed | 52% | 51.8% | met | run `lane_09` ECO round (6a95608) |
-| SLVT share | at most 28% of cells | lane 12.7%, top 9.9%, chip 12.0% of 366,234 cells, routed | met | runs `lane_09` and `top_13` ECO rounds |
+| SLVT share | at most 28% of cells | lane 12.7%, top 11.6%, chip 12.4% of 367,174 cells, routed | met | runs `lane_09` and `top_14` ECO rounds |
 | Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 30.1 ps slow, 35.4 ps fast; port registers within 13.0 ps of their mean | met | run `lane_09` ECO round (6a95608), `make flat-sta-lane` and sign-off |
-| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_13` (ECO round): 460.2 ps and 76.7 ps slow, 326.7 ps and 75.8 ps fast; flat setup -16.4 ps at SS on the top's worst path, with one AXI master path (-4.7 ps) that the top's own view meets, flat hold +11.8 ps slow and +7.1 ps fast (run `top_12`: 585.1 ps and 145.8 ps slow); lane alone 285.4 ps and 30.1 ps slow | met (flat setup open) | runs `lane_09` and `top_13` ECO rounds, `make flat-sta-top` |
+| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_14` (ECO round): 456.0 ps and 60.7 ps slow, 324.9 ps and 68.7 ps fast (run `top_13`: 460.2 ps and 76.7 ps slow); flat setup -36.5 ps at SS on the pixel ready paths, flat hold -0.6 ps and -0.1 ps at FF on two top-to-lane paths into `u_lane2` that the lane's view meets; lane alone 285.4 ps and 30.1 ps slow | met (flat setup and hold open) | runs `lane_09` and `top_14` ECO rounds, `make flat-sta-top` |
 | Static IR drop, lane | 0.5% of the 3% | VSS 0.561% and VDD 0.477%, both at a clock tree buffer; the drop beside the banks' grid halo (0.985% in run `lane_07`) is gone | open (VSS) | run `lane_09` ECO round, `runs/signoff.csv` |
-| Static IR drop, top | 2.5% of the 3% | VDD 6.03%, VSS 4.52% from the specification's bump sources with each lane drawing its 99.1 mW, both worst inside a lane's outline; run `top_12`'s 2.43% and 2.44% came from an `--only` run without the power check, whose lanes drew nothing, and whether run `top_11`'s 2.75% and 3.00% counted the lanes was not read | open | run `top_13` ECO round, whole sign-off |
-| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 113.9 um on 85 nets in the lane (72.8 um before its ECO round; 236.5 um in run `lane_07`), 173.1 um on 100 nets in the top (179.0 um in run `top_12`, 332.6 um in run `top_11`) | open | runs `lane_09` and `top_13` ECO rounds |
-| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 10,017 in the top | met | runs `lane_09` and `top_13` ECO rounds |
-| M7 reserve on the top | a third free | all 2,653 reserved tracks free; 97.7% of all M7 tracks free of signal and clock wiring | met | run `top_13` ECO round |
-| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops; top: 9 chains, 45,480 flops through the four lanes; both on the routed netlists | met | `make scan-shift` on the ECO rounds of runs `lane_09` and `top_13` |
-| Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of 61e8461 |
+| Static IR drop, top | 2.5% of the 3% | VDD 2.175% (at `u_lane1`), VSS 1.691% (at a leaf clock buffer) from the specification's bump sources with each lane drawing its 99.1 mW (est.); run `top_13`: 6.03% and 4.52% with the sparser grid | met | run `top_14` ECO round, whole sign-off, `runs/top_14_grid.rst` |
+| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 113.9 um on 85 nets in the lane (72.8 um before its ECO round; 236.5 um in run `lane_07`), 149.1 um on 96 nets in the top (173.1 um in run `top_13`, 332.6 um in run `top_11`) | open | runs `lane_09` and `top_14` ECO rounds |
+| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_09` and `top_14` ECO rounds |
+| M7 reserve on the top | a third free | all 2,660 reserved tracks free; 98.0% of all M7 tracks free of signal and clock wiring | met | run `top_14` ECO round |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops; top: 9 chains, 45,583 flops through the four lanes; both on the routed netlists | met | `make scan-shift` on the ECO rounds of runs `lane_09` and `top_14` |
+| Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of e83609b |
 | Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_09` and `top_13`; `make check-views` passes on both (LEF pins on their GDS pins, Liberty arcs within 1% or 0.5 ps of routed timing, cell and port counts, SDC port slacks equal to the project SDC's) | met | runs `lane_09` and `top_13` ECO rounds, commit 80824dc |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_09` and `top_13`; `make check-views` passes on both (LEF pins on their GDS pins, Liberty arcs within 1% or 0.5 ps of routed timing, cell and port counts, SDC port slacks equal to the project SDC's); not yet built on run `top_14` | met for `top_13`, open for `top_14` | runs `lane_09` and `top_13` ECO rounds, commit 80824dc |
 | Continuous integration | about 20 minutes | whole `.ci/run` 33 min 47 s from a clean clone with an empty HOME, with the top's detailed route beside it on the same machine (22 min without them in an earlier session) | near | `.ci/run`, commit 80824dc |
-| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_09`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_13`: SIGNOFF FAIL, 20 checks pass, failed only the static drop (6.03%, now pending), open setup, the RTL comparison, the lane abstract and the bench items | open | lane recorded at commit 0277573 and the top at commit e0dd070 in `runs/signoff.csv`; the top's run read the pending list before the drop's row was added; `signoff/pending` |
+| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_09`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_14`: SIGNOFF FAIL, 21 checks pass (the static drop, the RTL comparison and the lane abstract among them), failed DRC at the lane edges and the levels check on the lane's stale report, open setup, slew and the bench items | open | lane recorded at commit 0277573 and the top at commit 83e3ebc with the working tree's pending list in `runs/signoff.csv`; `signoff/pending` |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -193,7 +195,7 @@ stages run in `make signoff`.
 | `make lane-legal lane-repair` | the lane through legal placement and a setup repair |
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global and detailed routing, and GDS |
 | `make lane-eco`, `make lane-eco2` | the ECO round on the routed lane, which sign-off and the top take, and a second round from the first one's sign-off extraction (not run) |
-| `make top-eco` | the ECO round on the routed top, which sign-off and the own checks take |
+| `make top-eco` | the ECO round on the routed top, which sign-off and the own checks take; with `TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_ECO_SPEF=DIR ECO_SETUP_MARGIN=30` a second round from a sign-off extraction with a setup margin (outside the chain) |
 | `make top-memory-tracks` | moves spine memories placed off the M4 pitch onto it in a global-route database (run `top_09`) |
 | `make lane-abstract` | the lane's LEF and Liberty that the top reads, one corner a session, without driving cells |
 | `make views`, `make check-views` | the hand-off views of both levels in `build/views` and their read-back check |
