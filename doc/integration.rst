@@ -17,8 +17,8 @@ free for chip routing across the block.
 
 Figures measured on a layout name their run. Those of run ``top_14`` were
 read from the database of its ECO round (RTL of commit e83609b), whose
-lanes are those of the ECO round of run ``lane_09``. Each figure will be replaced by
-that of the next routed run.
+lanes are those of the ECO round of run ``lane_09``. Each figure will be
+replaced by that of the next routed run.
 
 1.1 Views
 ---------
@@ -289,14 +289,14 @@ Count                      2,660 of 7,980 M7 tracks
 Width kept free            0.032 (one M7 wire), y = 0 to 303.480
 =========================  ===========================================
 
-The block's M7 power stubs lie on the tracks between: over the spine and
-the west channel at x = 1.232 + 3.84 k (VSS) and x = 1.296 + 3.84 k (VDD),
-and over the lanes on every free track (section 5), 4,537 tracks in all.
-Its signal and clock wiring keeps to the same two thirds, and none runs on
-M7 over a lane. Chip routing over the block can
-therefore rely on the reserved tracks only, and the block must be placed
-so that they fall on the chip's own M7 tracks. The block's signals use M7
-and below, and M8 and M9 carry its mesh.
+The block's M7 power stubs lie on the tracks between: over the spine and the
+west channel at x = 1.232 + 3.84 k (VSS) and x = 1.296 + 3.84 k (VDD), and
+over the lanes on every free track (section 5), 4,537 tracks in all. Its
+signal and clock wiring keeps to the same two thirds, and none runs on M7
+over a lane. Chip routing over the block can therefore rely on the reserved
+tracks only, and the block must be placed so that they fall on the chip's
+own M7 tracks. The block's signals use M7 and below, and M8 and M9 carry its
+mesh.
 
 6.2 Layout rules
 ----------------
