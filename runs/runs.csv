@@ -41,3 +41,4 @@ top_13e,ldc_top,61e8461 (flow 250da30; placement of top_12; lane views of lane_0
 top_12r,ldc_top,61e8461 (flow 23d175b),sign-off --only rtl on top_12's routed base (633 registers and 58 macro inputs differ; 934 open points traced to synthesis merges and copies),,,,,,,top_12_rtl_comparison.rst
 top_14,ldc_top,e83609b (lane-current grid and registers kept by name; synthesized against lane_09's ECO-round views),6 GDS (routed base; ORFS final report),-22.4,-781,2.7,0,0,,top_14_grid.rst
 top_14e,ldc_top,e83609b (lane-current grid and registers kept by name; synthesized against lane_09's ECO-round views),6 GDS (ECO round; whole sign-off SIGNOFF FAIL on DRC at the lane edges and the lane's stale report),-21.9,-367,5.9,0,260,11506.8,top_14_grid.rst
+top_14e2,ldc_top,e83609b (flow eco.tcl with ECO_SETUP_MARGIN),6 GDS (second ECO round from the first one's extraction with a 30 ps setup margin; sign-off --only slack and electrical),-16.8,-245,,0,,,top_14_grid.rst

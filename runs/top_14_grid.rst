@@ -127,8 +127,8 @@ and took its ECO round with ``make top-eco``.
   changed and 122 new nets, routed with 0 violations); the final report
   after extraction reads -25.6 ps (TNS -583.4 ps) on the same path. The
   nets that the round changes or adds have no parasitics in its session
-  until they are routed and extracted, so its own figure reads high
-  (top_13: +3.6 against -16.4 ps).
+  until they are routed and extracted, the likely cause of its high
+  reading (not verified; top_13: +3.6 against -16.4 ps).
 
 Sign-off
 --------
@@ -212,6 +212,27 @@ A second round from the first one's extraction, with a setup margin of
 30 ps for the gap above (``make top-eco TOP_ECO_FROM=eco
 TOP_ECO_VARIANT=eco2 TOP_ECO_SPEF=... ECO_SETUP_MARGIN=30``), read the
 same -25.6 ps as the final report at its start and +14.8 ps after its
-repair (412 cells resized, 11 cloned). Its first detailed route was
-stopped by the machine's memory limit while the sign-off run's DRC ran
-beside it, and its second had not finished when this record was written.
+repair (412 cells resized, 11 cloned, 1,106 changed and 21 new nets routed
+with 0 violations). Its first detailed route was stopped by the machine's
+memory limit while the sign-off run's DRC ran beside it; the second ran
+through. The flow's final report reads -21.2 ps (TNS -512.4 ps), and the
+sign-off command's slack and electrical checks alone on it (``--only
+slack,electrical -D variant=eco2``) read setup -16.8 ps on 50 endpoints
+(245 ps in all), the same ``pix*_ready`` paths, with hold met and no pin
+over the slew bar. It is not the signed variant, which stays the first
+round.
+
+Where the gap comes from
+------------------------
+
+The project's constraints take the port budgets from the clock pin of the
+register nearest the mean clock arrival, and that register is chosen when
+the constraints are read. In the flow's sessions (the ECO round and the
+final report) they are read before the extraction, so the register is
+chosen from arrivals without wire parasitics. On the second round's
+database at SS, the same session read -27.1 ps with the constraints read
+before the extraction and -16.8 ps with them read after it, the sign-off
+figure; the mean is 386.5 ps either way. The ECO round therefore repairs
+the port paths against a reference that can sit tens of picoseconds away
+from the sign-off's. ``flow/rules/eco.tcl`` now reads the constraints after
+the extraction; that order has not yet been run in an ECO round.

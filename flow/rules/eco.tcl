@@ -17,8 +17,12 @@ load_design $::env(LDC_ECO_SOURCE)/6_final.odb $::env(LDC_ECO_SOURCE)/6_final.sd
 # more optimistic than two (routed lane of run lane_09).
 # A round after a sign-off run reads that run's extraction of each corner
 # (LDC_ECO_SPEF_SLOW and LDC_ECO_SPEF_FAST), which is what sign-off times.
+# The constraints are read after the extraction, because their port
+# budgets count from the register nearest the mean clock arrival, chosen
+# when they are read: read before it, on the second round of run top_14,
+# the choice moved the port paths' slack from -16.8 ps (the sign-off
+# figure) to -27.1 ps.
 set ::clock_tree_built 1
-read_sdc $::env(LDC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 foreach corner $::env(CORNERS) {
@@ -29,6 +33,7 @@ foreach corner $::env(CORNERS) {
   }
   read_spef -corner $corner $spef
 }
+read_sdc $::env(LDC_SDC)
 
 # Sign-off holds every pin to 320 ps of slew, below the library's limit,
 # so the repair aims under it.
@@ -70,11 +75,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 repair_design -verbose
-# The nets that the repair changes or adds carry no parasitics in this
-# session until they are routed and extracted, so its own slack reads high:
-# +4.1 ps here against -25.6 ps after extraction in run top_14 (+3.6 against
-# -16.4 in run top_13). A second round may name a setup margin of that size
-# in LDC_ECO_SETUP_MARGIN (ps).
+# The round's own slack after its repair reads high against the final
+# report of its routed result, with the constraints read in the same order
+# in both: +4.1 against -25.6 ps in run top_14, +14.8 against -21.2 ps in
+# its second round, +3.6 against -16.4 ps in run top_13. The nets that the
+# repair changes or adds carry no parasitics here until they are routed and
+# extracted, the likely cause (not verified). A round may name a setup
+# margin in LDC_ECO_SETUP_MARGIN (ps); 30 ps took the second round of run
+# top_14 from -21.9 to -16.8 ps at sign-off.
 set setup_margin 4
 if {[info exists ::env(LDC_ECO_SETUP_MARGIN)] && $::env(LDC_ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(LDC_ECO_SETUP_MARGIN)

@@ -60,10 +60,15 @@ the top's RTL change and so stale.
 Setup misses by 21.9 ps on 58 endpoints, all on the paths from the pixel
 ready inputs to the merges' pixel data registers (500 ps of port budget and
 about 325 ps of logic), and one pin exceeds the 320 ps slew bar by 11.5 ps;
-the ECO round read both as met in its own session, because the nets it
-changes carry no parasitics until they are routed and extracted. A second
-round from the first one's extraction, with a setup margin of that gap, is
-the next step (section Use, `make top-eco` with `ECO_SETUP_MARGIN`).
+the ECO round read both as met in its own session, most likely because the
+nets it changes carry no parasitics until they are routed and extracted. A
+second round from the first one's extraction with a 30 ps setup margin
+(section Use, `make top-eco` with `ECO_SETUP_MARGIN`) reached -16.8 ps on
+50 endpoints with the slew met in the sign-off's slack and electrical
+checks; it is not the signed variant. The port budgets count from the
+register nearest the mean clock arrival, which the flow's sessions chose
+before reading the extraction, 10 ps off the sign-off's choice on that
+round; the ECO script now reads the constraints after the extraction.
 
 ## Targets and measured results
 
