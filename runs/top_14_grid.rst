@@ -187,7 +187,9 @@ Two checks failed outside the pending list:
   The check found the lane's sign-off report older than five top RTL
   files (the third RTL change), which the lane's run counts among its
   inputs although the lane does not read them. The lane's whole sign-off
-  was run again on the same database to renew its report.
+  was run again on the same database to renew its report, and ended
+  SIGNOFF OPEN with 23 checks passing, as before; the top's levels check
+  was not run again after it.
 
 Flat timing and own checks
 --------------------------
