@@ -188,8 +188,9 @@ Two checks failed outside the pending list:
   files (the third RTL change), which the lane's run counts among its
   inputs although the lane does not read them. The lane's whole sign-off
   was run again on the same database to renew its report, and ended
-  SIGNOFF OPEN with 23 checks passing, as before; the top's levels check
-  was not run again after it.
+  SIGNOFF OPEN with 23 checks passing, as before. The top's levels check
+  alone (``--only levels``) then read OPEN: the lane's report says OPEN,
+  listed at the lane's level.
 
 Flat timing and own checks
 --------------------------

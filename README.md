@@ -56,7 +56,9 @@ spacing and V7 enclosure markers where the new grid's M7 stubs end at the
 lanes' north and south edges (the flow now carries those ends past the
 edge, which takes effect when the top is run again from its floorplan),
 and the levels check, which found the lane's sign-off report older than
-the top's RTL change and so stale.
+the top's RTL change and so stale; the lane's whole run was repeated on the
+same database (SIGNOFF OPEN again), and the levels check alone then reads
+OPEN.
 Setup misses by 21.9 ps on 58 endpoints, all on the paths from the pixel
 ready inputs to the merges' pixel data registers (500 ps of port budget and
 about 325 ps of logic), and one pin exceeds the 320 ps slew bar by 11.5 ps;
