@@ -42,3 +42,6 @@ top_12r,ldc_top,61e8461 (flow 23d175b),sign-off --only rtl on top_12's routed ba
 top_14,ldc_top,e83609b (lane-current grid and registers kept by name; synthesized against lane_09's ECO-round views),6 GDS (routed base; ORFS final report),-22.4,-781,2.7,0,0,,top_14_grid.rst
 top_14e,ldc_top,e83609b (lane-current grid and registers kept by name; synthesized against lane_09's ECO-round views),6 GDS (ECO round; whole sign-off SIGNOFF FAIL on DRC at the lane edges and the lane's stale report),-21.9,-367,5.9,0,260,11506.8,top_14_grid.rst
 top_14e2,ldc_top,e83609b (flow eco.tcl with ECO_SETUP_MARGIN),6 GDS (second ECO round from the first one's extraction with a 30 ps setup margin; sign-off --only slack and electrical),-16.8,-245,,0,,,top_14_grid.rst
+top_14g,ldc_top,61e8461 (top_13's databases),drop trials: top_13's sign-off drop script again with one layer held ideal and with grids redrawn on its global route database (VDD 6.03% to 2.23%),,,,,,,top_14_grid.rst
+lane_09r,ldc_lane,3df33e4 (lane_09's ECO round; tree of 7de6339),whole sign-off again on the same database (SIGNOFF OPEN; 23 checks pass) to renew the report that the top's levels check reads,4.3,,7.9,0,0,,top_14_grid.rst
+top_15,ldc_top,e83609b with the lane stub ends of flow/top/post_pdn.tcl (4ebebf5),5 GRT (top_14's synthesis; floorplan to global route again; flow's repair after global route -37.8 ps; detailed route not yet run),-37.8,,,0,,,top_14_grid.rst

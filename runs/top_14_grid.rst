@@ -23,7 +23,9 @@ current files kept, and read:
 - The worst VDD node is the lane's own terminal, at the middle of the lane
   (u_lane3, 400.242 and 74.337 um); the four lanes' terminals are the four
   lowest voltages.
-- The lane's current enters its 27 M6 pins at their middles. At the worst
+- The lane's current enters its 27 M6 pins at their middles: in u_lane3
+  the currents on the M6 segments meeting x = 400.242 um, one node on each
+  VDD pin, add up to 141.6 mA, the lane's 99.1 mW at 0.7 V. At the worst
   pin, 4.2 and 2.7 mA run along the M6 pin away from the middle, and each
   M7 stub beside it takes 0.9 to 1.9 mA.
 
@@ -239,3 +241,17 @@ figure; the mean is 386.5 ps either way. The ECO round therefore repairs
 the port paths against a reference that can sit tens of picoseconds away
 from the sign-off's. ``flow/rules/eco.tcl`` now reads the constraints after
 the extraction; that order has not yet been run in an ECO round.
+
+Run top_15 (started)
+--------------------
+
+With the lane stub ends of ``flow/top/post_pdn.tcl`` (commit 4ebebf5), the
+top was run again from its floorplan on top_14's synthesis. The grid step
+carried 4,496 lane stub ends (all VSS; the VDD stubs end inside the lanes)
+past the lane edges; on its database the stub at x = 216.272 um now runs
+on from the lane into the channel stub, and every M7 supply shape lies on a
+free track. The clock tree step repeated top_14's figures exactly. Global
+route had no overflow, and the flow's repair after it ended at -37.8 ps
+(top_14: +0.004 ps), the worst again at ``u_merge0.pix_data[34]``.
+Detailed route, the ECO round with the constraints read after the
+extraction, and sign-off were not run yet.

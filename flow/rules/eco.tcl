@@ -19,9 +19,9 @@ load_design $::env(LDC_ECO_SOURCE)/6_final.odb $::env(LDC_ECO_SOURCE)/6_final.sd
 # (LDC_ECO_SPEF_SLOW and LDC_ECO_SPEF_FAST), which is what sign-off times.
 # The constraints are read after the extraction, because their port
 # budgets count from the register nearest the mean clock arrival, chosen
-# when they are read: read before it, on the second round of run top_14,
-# the choice moved the port paths' slack from -16.8 ps (the sign-off
-# figure) to -27.1 ps.
+# when they are read: in a timing session on the database of run top_14's
+# second round, read before it they gave the port paths -27.1 ps, and read
+# after it -16.8 ps, the sign-off figure.
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -81,8 +81,9 @@ repair_design -verbose
 # its second round, +3.6 against -16.4 ps in run top_13. The nets that the
 # repair changes or adds carry no parasitics here until they are routed and
 # extracted, the likely cause (not verified). A round may name a setup
-# margin in LDC_ECO_SETUP_MARGIN (ps); 30 ps took the second round of run
-# top_14 from -21.9 to -16.8 ps at sign-off.
+# margin in LDC_ECO_SETUP_MARGIN (ps): the second round of run top_14, with
+# 30 ps and the first round's sign-off extraction, went from -21.9 to
+# -16.8 ps at sign-off, which does not separate the margin's share.
 set setup_margin 4
 if {[info exists ::env(LDC_ECO_SETUP_MARGIN)] && $::env(LDC_ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(LDC_ECO_SETUP_MARGIN)

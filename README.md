@@ -108,7 +108,7 @@ are estimates.
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_09` and `top_13`; `make check-views` passes on both (LEF pins on their GDS pins, Liberty arcs within 1% or 0.5 ps of routed timing, cell and port counts, SDC port slacks equal to the project SDC's); not yet built on run `top_14` | met for `top_13`, open for `top_14` | runs `lane_09` and `top_13` ECO rounds, commit 80824dc |
-| Continuous integration | about 20 minutes | whole `.ci/run` 21 min 23 s from a clean clone with an empty HOME, with the lane's sign-off and a top timing session beside it on the same machine | near | `.ci/run`, commit cd4d696 |
+| Continuous integration | about 20 minutes | whole `.ci/run` 22 min 28 s from a clean clone with an empty HOME on the landing commit, with the top's placement and clock tree beside it on the same machine (21 min 23 s on cd4d696) | near | `.ci/run`, commit 4ebebf5 |
 | Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_09`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_14`: SIGNOFF FAIL, 21 checks pass (the static drop, the RTL comparison and the lane abstract among them), failed DRC at the lane edges and the levels check on the lane's stale report, open setup, slew and the bench items | open | lane recorded again on the same database with the tree of commit 7de6339 (the same verdict, which renews the report that the top's levels check reads) and the top at commit 83e3ebc with the working tree's pending list, in `runs/signoff.csv`; `signoff/pending` |
 
 Open items stand in `signoff/pending` with their figures.
