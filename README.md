@@ -217,5 +217,8 @@ folder has seen the time at which it first saw that content
 (`scripts/content_times.py`, table `build/content_times.json`). A build
 folder kept from an earlier session is then judged by content after a new
 checkout: a stage is redone only when the content of its inputs changed,
-and a long run such as `make -k signoff` goes on from its last finished
-stage in a later session.
+and a long run such as `make -k signoff` can go on from its last finished
+stage in a later session. This was seen on file times in a second clone
+(194 of 195 times restored, the changed file recorded anew), not yet on a
+flow resumed after a new checkout. Stages run outside make (ORFS called
+directly) are not seen by the table.
