@@ -107,6 +107,7 @@ export IO_PLACER_V         = M5
 export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LDC_ROOT)/flow/top/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/rules/legalize_hook.tcl
+export POST_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/top/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/rules/legalize_hook.tcl
 
 # ----------------------------------------------------------------------------
