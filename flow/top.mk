@@ -98,6 +98,10 @@ top-final: top-route
 TOP_ECO_FROM    ?= base
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_SPEF    ?=
+# The top's round aims 30 ps past met: its own slack read 20 to 36 ps high
+# against the extraction of its routed result in runs top_13 and top_14
+# (both rounds), see flow/rules/eco.tcl.
+top-eco: ECO_SETUP_MARGIN ?= 30
 
 .PHONY: top-eco
 top-eco:

@@ -83,7 +83,9 @@ repair_design -verbose
 # extracted, the likely cause (not verified). A round may name a setup
 # margin in LDC_ECO_SETUP_MARGIN (ps): the second round of run top_14, with
 # 30 ps and the first round's sign-off extraction, went from -21.9 to
-# -16.8 ps at sign-off, which does not separate the margin's share.
+# -16.8 ps at sign-off, which does not separate the margin's share. The
+# top's round takes 30 ps from run top_16 on (flow/top.mk); the lane's,
+# which met at sign-off with the default, keeps 4 ps.
 set setup_margin 4
 if {[info exists ::env(LDC_ECO_SETUP_MARGIN)] && $::env(LDC_ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(LDC_ECO_SETUP_MARGIN)
