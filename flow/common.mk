@@ -3,7 +3,10 @@
 # ============================================================================
 
 LDC_ROOT     := $(abspath .)
-FLOW_THREADS := 8
+# Each level's flow runs alone on the machine from runs lane_10 and top_17 on
+# (detailed routing took 75 to 90 minutes on 8 threads). A result repeats
+# only at the same count.
+FLOW_THREADS := 14
 OPENROAD     ?= openroad
 PYTHON       ?= python3
 PYTHON_EXE   ?= python3
