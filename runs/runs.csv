@@ -44,4 +44,7 @@ top_14e,ldc_top,e83609b (lane-current grid and registers kept by name; synthesiz
 top_14e2,ldc_top,e83609b (flow eco.tcl with ECO_SETUP_MARGIN),6 GDS (second ECO round from the first one's extraction with a 30 ps setup margin; sign-off --only slack and electrical),-16.8,-245,,0,,,top_14_grid.rst
 top_14g,ldc_top,61e8461 (top_13's databases),drop trials: top_13's sign-off drop script again with one layer held ideal and with grids redrawn on its global route database (VDD 6.03% to 2.23%),,,,,,,top_14_grid.rst
 lane_09r,ldc_lane,3df33e4 (lane_09's ECO round; tree of 7de6339),whole sign-off again on the same database (SIGNOFF OPEN; 23 checks pass) to renew the report that the top's levels check reads,4.3,,7.9,0,0,,top_14_grid.rst
-top_15,ldc_top,e83609b with the lane stub ends of flow/top/post_pdn.tcl (4ebebf5),5 GRT (top_14's synthesis; floorplan to global route again; flow's repair after global route -37.8 ps; detailed route not yet run),-37.8,,,0,,,top_14_grid.rst
+top_15,ldc_top,e83609b with the lane stub ends of flow/top/post_pdn.tcl (4ebebf5),5 GRT (top_14's synthesis; floorplan to global route again; flow's repair after global route -37.8 ps; detailed route stopped in its third iteration for top_16),-37.8,,,0,,,top_14_grid.rst
+top_16,ldc_top,e83609b with the merge region kept (93e079a),5 GRT (global route after the hold repair -24.4 ps; detailed route ended with the machine's shutdown in its third iteration),-24.4,-106.1,,0,,,top_16_merge_region.rst
+lane_10,ldc_lane,3df33e4 (flow 6a95608; flows on 14 threads from 6da6dc3),6 GDS (lane_09 rebuilt on a new machine; ECO round; whole sign-off SIGNOFF OPEN),4.3,0,6.5,0,0,10066.1,top_16_merge_region.rst
+top_17,ldc_top,e83609b (flow 6da6dc3; lane views of lane_10's ECO round),6 GDS (top_16 rebuilt; routed base -29.2 ps in the flow's final report; ECO round; whole sign-off SIGNOFF FAIL on port skew and two stale DRC pending rows),-16.9,-19.1,6.9,0,0,11590.5,top_16_merge_region.rst

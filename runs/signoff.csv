@@ -1,30 +1,30 @@
 name,figure,value
 ldc_lane,bench_lane_issue_pct,95.29
 ldc_lane,bench_max_latency_cycles,26
-ldc_lane,cell_area_um2,10066.4
+ldc_lane,cell_area_um2,10066.1
 ldc_lane,core_area_um2,30485
 ldc_lane,die_area_um2,31259.5
 ldc_lane,excepted_endpoints,0
 ldc_lane,exceptions,2
-ldc_lane,hold_slack_ns,0.007893
+ldc_lane,hold_slack_ns,0.00647
 ldc_lane,period_ns,0.909
-ldc_lane,power_mw,99.1255
-ldc_lane,setup_slack_ns,0.004261
+ldc_lane,power_mw,99.1244
+ldc_lane,setup_slack_ns,0.004257
 ldc_lane,synth_cells,64864
 ldc_lane,timed_endpoints,35208
-ldc_lane,wire_length_um,462128
+ldc_lane,wire_length_um,462131
 ldc_top,bench_lane_issue_pct,95.29
 ldc_top,bench_max_latency_cycles,26
-ldc_top,cell_area_um2,11506.8
+ldc_top,cell_area_um2,11590.5
 ldc_top,core_area_um2,153243
 ldc_top,die_area_um2,154997
 ldc_top,excepted_endpoints,1628
 ldc_top,exceptions,14
-ldc_top,hold_slack_ns,0.005935
+ldc_top,hold_slack_ns,0.006879
 ldc_top,max_delays_ns,0.909
 ldc_top,period_ns,0.909
-ldc_top,power_mw,467.037
-ldc_top,setup_slack_ns,-0.02194
+ldc_top,power_mw,467.206
+ldc_top,setup_slack_ns,-0.016932
 ldc_top,synth_cells,73935
 ldc_top,timed_endpoints,49178
-ldc_top,wire_length_um,623561
+ldc_top,wire_length_um,641717

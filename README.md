@@ -10,15 +10,15 @@ holds the AXI4 read master, the fetch planners and fill broadcasters, the
 fitter with its calibration table, the APB registers and the merge onto two
 pixel streams. The design is built for ASAP7 with OpenROAD-flow-scripts.
 
-![Routed lane](runs/lane_09_routed.png)
+![Routed lane](runs/lane_10_routed.png)
 
-The picture is the routed lane of run `lane_09` (ECO round): the eight
+The picture is the routed lane of run `lane_10` (ECO round): the eight
 tile-cache banks stand in two groups in the west half, each pair of columns
 facing a shared channel, and the map and filter pipeline fills the east half
-up to the port edge that faces the spine. The routed top of run `top_14`
-(ECO round) is in `runs/top_14_routed.png`: the four lanes around the spine,
+up to the port edge that faces the spine. The routed top of run `top_17`
+(ECO round) is in `runs/top_17_routed.png`: the four lanes around the spine,
 the staging buffers at its north end and the merges at its south end
-(earlier tops in `runs/top_13_routed.png`, `runs/top_12_routed.png`,
+(earlier tops in `runs/top_14_routed.png`, `runs/top_13_routed.png`, `runs/top_12_routed.png`,
 `runs/top_11_routed.png` and `runs/top_07_placed.png`).
 
 **Status: not signed off.** The specification, models, RTL and bench are
@@ -30,47 +30,35 @@ table handshake fix, the distributed core reset and the registers kept
 under their RTL names, followed from a failing bench run and sign-off
 reports (section RTL freeze).
 
-The lane's sign-off takes its ECO round (run `lane_09`, ECO variant, with
-the grid halo, clock tree and trunk rule of commit 6a95608). Setup, hold,
-slew, the port registers' skew, DRC, LVS and equivalence pass; the lane's
-tree has 285.4 ps of insertion and 30.1 ps of skew at SS, within its share
-of the flat budget. Its open items are the VSS drop at the clock tree
-buffers (0.561% against 0.5%) and 113.9 um of clock trunk wire below M5,
-besides the bench items above. Its whole `signoff run` ends SIGNOFF OPEN,
-with every failing item on the pending list.
+The lane's sign-off takes its ECO round (run `lane_10`, which rebuilt run
+`lane_09`'s RTL and flow from the committed files on a new machine with
+the flows on 14 threads; up to global route it repeated `lane_09` exactly).
+Setup (+4.3 ps), hold (+6.5 ps), slew, the port registers' skew, DRC, LVS
+and equivalence pass; the lane's tree has 285.4 ps of insertion and 30.0 ps
+of skew at SS, within its share of the flat budget. Its open items are the
+VSS drop at the clock tree buffers (0.561% against 0.5%) and 115.35 um of
+clock trunk wire below M5, besides the bench items above. Its whole
+`signoff run` ends SIGNOFF OPEN, with every failing item on the pending
+list.
 
-The top's latest run is `top_14` (RTL and flow of commit e83609b, lanes of
-run `lane_09`'s ECO round), rebuilt from synthesis against the routed lane
-views. Two changes against run `top_13` went in: a grid that feeds the
-lanes' current (an M7 stub on every free track over each lane, M8 straps
-of 1.7 um every 5.4 um with VDD over the lanes' VDD pins), which takes the
-static drop from 6.03% to 2.18% on VDD and from 4.52% to 1.69% on VSS; and
-the RTL and synthesis changes that keep registers under their RTL names,
-with which the sign-off RTL comparison passes (`runs/top_14_grid.rst`). The
-top was placed with the routed lane LEF, so the lane abstract now matches.
-It routed with no violation and took its ECO round. Flat timing through
-both levels holds 456.0 ps of insertion and 60.7 ps of skew at SS. The
-sign-off command's whole run on the ECO round ends SIGNOFF FAIL with 21
-checks passing. Two checks failed outside the pending list: DRC, with M7
-spacing and V7 enclosure markers where the new grid's M7 stubs end at the
-lanes' north and south edges (the flow now carries those ends past the
-edge, which takes effect when the top is run again from its floorplan),
-and the levels check, which found the lane's sign-off report older than
-the top's RTL change and so stale; the lane's whole run was repeated on the
-same database (SIGNOFF OPEN again), and the levels check alone then reads
-OPEN.
-Setup misses by 21.9 ps on 58 endpoints, all on the paths from the pixel
-ready inputs to the merges' pixel data registers (500 ps of port budget and
-about 325 ps of logic), and one pin exceeds the 320 ps slew bar by 11.5 ps;
-the ECO round read both as met in its own session, most likely because the
-nets it changes carry no parasitics until they are routed and extracted. A
-second round from the first one's extraction with a 30 ps setup margin
-(section Use, `make top-eco` with `ECO_SETUP_MARGIN`) reached -16.8 ps on
-50 endpoints with the slew met in the sign-off's slack and electrical
-checks; it is not the signed variant. The port budgets count from the
-register nearest the mean clock arrival, which the flow's sessions chose
-before reading the extraction, 10 ps off the sign-off's choice on that
-round; the ECO script now reads the constraints after the extraction.
+The top's latest run is `top_17` (RTL of commit e83609b, flow of commit
+6da6dc3, lanes of run `lane_10`'s ECO round). Against run `top_14` it keeps
+the merges' registers inside their region after global placement
+(`flow/top/post_global_place.tcl`), whose 509 registers outside it had
+drawn the pixel ready paths 99 um north, carries the lane grids' M7 stubs
+past the lane edges (`flow/top/post_pdn.tcl`), and runs its ECO round 30 ps
+past met (record `runs/top_16_merge_region.rst`). It routed with no
+violation. The sign-off command's whole run on its ECO round ends SIGNOFF
+FAIL with 20 checks passing. DRC finds no marker (run `top_14`: 260 at the
+lane edges) and fails only on the two pending rows of those markers, now
+removed; the clock check fails on the AXI port registers' skew (up to
+54.6 ps from their mean against 45.45 ps, 22 of 466 at SS), now a pending
+row. Setup misses by 16.9 ps on 2 endpoints inside `u_broadcaster1` (run
+`top_14`: -21.9 ps on 58 pixel ready endpoints, which now meet), hold is
+met, and eight pins exceed the 320 ps slew bar (worst 350.2 ps). Flat
+timing through both levels holds 488.3 ps of insertion but 101.8 ps of
+skew at SS against 100 ps, with the latest registers in `u_broadcaster0`
+at the tree's north end, the next class to read.
 
 ## Targets and measured results
 
@@ -89,27 +77,27 @@ are estimates.
 | Issue rate, steepest lines, 768 x 768 buffers | at least 95% | 61.14%; a candidate with six-entry bank queues and eight group buffers reaches 95.95% in the bench but misses timing by 635 ps in a trial synthesis (review R23 to R33) and is not in the RTL | open after a third attempt: the staging port blocked by runs of beats and words waiting for bank credit (`doc/model_results.rst`, section 5) | bench `top_edge`, commit d50d62c; `model/lane_fill_cycles.py` (commit b2ff6bd) |
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit d50d62c |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
-| Core clock, lane, routed | 909 ps | setup +4.3 ps at SS, hold +7.9 ps at FF (sign-off, routed, after the ECO round) | met | run `lane_09` ECO round (RTL 3df33e4, flow 6a95608), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_14` after its ECO round: setup -21.9 ps on 58 endpoints, all from the pixel ready inputs to the merges' pixel data registers; hold met in every mode and corner (+5.9 ps); one pin 11.5 ps over the 320 ps slew bar; routed base -22.4 ps (ORFS final report) | open | run `top_14` (commit e83609b, lanes of run `lane_09`), whole sign-off, `runs/top_14_grid.rst` |
+| Core clock, lane, routed | 909 ps | setup +4.3 ps at SS, hold +6.5 ps (sign-off, routed, after the ECO round; run `lane_09`: +4.3 and +7.9 ps) | met | run `lane_10` ECO round (RTL 3df33e4, flow 6a95608 on 14 threads), `runs/signoff.csv` |
+| Core clock, top | 909 ps | run `top_17` after its ECO round: setup -16.9 ps on 2 endpoints inside `u_broadcaster1` (19.1 ps in all); hold met (+6.9 ps); eight pins over the 320 ps slew bar (worst 350.2 ps); routed base -29.2 ps (ORFS final report); run `top_14`: -21.9 ps on 58 pixel ready endpoints | open | run `top_17` (RTL e83609b, flow 6da6dc3, lanes of run `lane_10`), whole sign-off, `runs/top_16_merge_region.rst` |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
 | Top size | 15,000 cells (planned 126,000 at RTL freeze) | 73,935 cells at synthesis with buffers, 64,865 without buffers and ties | within the planned size | run `top_14` (e83609b), whole sign-off |
-| Lane utilization, routed | 52% | 51.8% | met | run `lane_09` ECO round (6a95608) |
-| SLVT share | at most 28% of cells | lane 12.7%, top 11.6%, chip 12.4% of 367,174 cells, routed | met | runs `lane_09` and `top_14` ECO rounds |
-| Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 30.1 ps slow, 35.4 ps fast; port registers within 13.0 ps of their mean | met | run `lane_09` ECO round (6a95608), `make flat-sta-lane` and sign-off |
-| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_14` (ECO round): 456.0 ps and 60.7 ps slow, 324.9 ps and 68.7 ps fast (run `top_13`: 460.2 ps and 76.7 ps slow); flat setup -36.5 ps at SS on the pixel ready paths, flat hold -0.6 ps and -0.1 ps at FF on two top-to-lane paths into `u_lane2` that the lane's view meets; lane alone 285.4 ps and 30.1 ps slow | met (flat setup and hold open) | runs `lane_09` and `top_14` ECO rounds, `make flat-sta-top` |
-| Static IR drop, lane | 0.5% of the 3% | VSS 0.561% and VDD 0.477%, both at a clock tree buffer; the drop beside the banks' grid halo (0.985% in run `lane_07`) is gone | open (VSS) | run `lane_09` ECO round, `runs/signoff.csv` |
-| Static IR drop, top | 2.5% of the 3% | VDD 2.175% (at `u_lane1`), VSS 1.691% (at a leaf clock buffer) from the specification's bump sources with each lane drawing its 99.1 mW (est.); run `top_13`: 6.03% and 4.52% with the sparser grid | met | run `top_14` ECO round, whole sign-off, `runs/top_14_grid.rst` |
-| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 113.9 um on 85 nets in the lane (72.8 um before its ECO round; 236.5 um in run `lane_07`), 149.1 um on 96 nets in the top (173.1 um in run `top_13`, 332.6 um in run `top_11`) | open | runs `lane_09` and `top_14` ECO rounds |
-| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_09` and `top_14` ECO rounds |
-| M7 reserve on the top | a third free | all 2,660 reserved tracks free; 98.0% of all M7 tracks free of signal and clock wiring | met | run `top_14` ECO round |
-| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops; top: 9 chains, 45,583 flops through the four lanes; both on the routed netlists | met | `make scan-shift` on the ECO rounds of runs `lane_09` and `top_14` |
+| Lane utilization, routed | 52% | 51.8% | met | run `lane_10` ECO round |
+| SLVT share | at most 28% of cells | lane 12.7%, top 11.6%, chip 12.4% of 368,119 cells, routed | met | runs `lane_10` and `top_17` ECO rounds |
+| Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 30.0 ps slow, 35.5 ps fast; port registers within their bar at sign-off | met | run `lane_10` ECO round, `make flat-sta-lane` and sign-off |
+| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_17` (ECO round): 488.3 ps and 101.8 ps slow, 337.9 ps and 90.6 ps fast (run `top_14`: 456.0 ps and 60.7 ps slow); flat setup -16.9 ps at SS on the two `u_broadcaster1` paths; the top's AXI port registers up to 54.6 ps from their mean at SS (bar 45.45 ps); lane alone 285.4 ps and 30.0 ps slow | open (skew, setup, port skew) | runs `lane_10` and `top_17` ECO rounds, `make flat-sta-top` and sign-off |
+| Static IR drop, lane | 0.5% of the 3% | VSS 0.561% and VDD 0.477%, both at a clock tree buffer (the same in runs `lane_09` and `lane_10`); the drop beside the banks' grid halo (0.985% in run `lane_07`) is gone | open (VSS) | run `lane_10` ECO round, `runs/signoff.csv` |
+| Static IR drop, top | 2.5% of the 3% | VDD 2.175% (at `u_lane1`), VSS 1.614% (at `u_lane2`) from the specification's bump sources with each lane drawing its 99.1 mW (est.); run `top_13`: 6.03% and 4.52% with the sparser grid | met | run `top_17` ECO round, whole sign-off |
+| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 115.35 um on 85 nets in the lane (113.9 um in run `lane_09`, 236.5 um in run `lane_07`), 155.46 um on 104 nets in the top (149.1 um in run `top_14`, 332.6 um in run `top_11`) | open | runs `lane_10` and `top_17` ECO rounds |
+| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_10` and `top_17` ECO rounds |
+| M7 reserve on the top | a third free | all 2,660 reserved tracks free; 97.7% of all M7 tracks free of signal and clock wiring | met | run `top_17` ECO round |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops on run `lane_10`; top: 9 chains, 45,583 flops through the four lanes on run `top_14` (not run on `top_17`); both on the routed netlists | met (top on `top_14`) | `make scan-shift` on the ECO rounds of runs `lane_10` and `top_14` |
 | Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of e83609b |
 | Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_09` and `top_13`; `make check-views` passes on both (LEF pins on their GDS pins, Liberty arcs within 1% or 0.5 ps of routed timing, cell and port counts, SDC port slacks equal to the project SDC's); not yet built on run `top_14` | met for `top_13`, open for `top_14` | runs `lane_09` and `top_13` ECO rounds, commit 80824dc |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_10` and `top_13`; `make check-views` passes on both (LEF pins on their GDS pins, Liberty arcs within 1% or 0.5 ps of routed timing, cell and port counts, SDC port slacks equal to the project SDC's); not yet built on runs `top_14` and `top_17` | met for `lane_10` and `top_13`, open for `top_17` | runs `lane_10` and `top_13` ECO rounds |
 | Continuous integration | about 20 minutes | whole `.ci/run` 22 min 28 s from a clean clone with an empty HOME on the landing commit, with the top's placement and clock tree beside it on the same machine (21 min 23 s on cd4d696) | near | `.ci/run`, commit 4ebebf5 |
-| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_09`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_14`: SIGNOFF FAIL, 21 checks pass (the static drop, the RTL comparison and the lane abstract among them), failed DRC at the lane edges and the levels check on the lane's stale report, open setup, slew and the bench items | open | lane recorded again on the same database with the tree of commit 7de6339 (the same verdict, which renews the report that the top's levels check reads) and the top at commit 83e3ebc with the working tree's pending list, in `runs/signoff.csv`; `signoff/pending` |
+| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_10`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_17`: SIGNOFF FAIL, 20 checks pass (the static drop, LVS, the RTL comparison and routing among them), failed the clock check on the AXI port registers' skew and DRC on two pending rows with no marker left under them (both lists corrected after the run), open setup, slew, the lane level and the bench items | open | both recorded at commit 6da6dc3 in `runs/signoff.csv`; `signoff/pending` |
 
 Open items stand in `signoff/pending` with their figures.
 
