@@ -188,8 +188,15 @@ foreach trim $trims {
 # ----------------------------------------------------------------------------
 # Memories on the register tree
 # ----------------------------------------------------------------------------
-# Each memory's clock pin, held off the tree (pre_cts.tcl), joins the
-# nearest leaf net of the register tree.
+# Each memory's clock pin, held off the tree (pre_cts.tcl), gets a leaf
+# buffer of its own, beside the nearest leaf buffer of the register tree
+# and driven by that buffer's input net, so that it arrives with that
+# leaf's registers. A memory clock pin loads 25 fF, as much as some 45
+# register clock pins: joined to a register leaf net (runs top_12 to
+# top_17), it slowed that leaf by some 15 ps at placement, and in run
+# top_17 the AXI write data registers on the leaf shared with broadcaster
+# 1's staging memory stood up to 54.6 ps from the port registers' mean at
+# SS, over the 45.45 ps bar.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -198,13 +205,13 @@ proc pin_centre {iterm} {
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  if {[$output getNet] ne "NULL"} {
-    lappend leaves [list [$output getNet] {*}[pin_centre $output]]
+  set input [[$inst findITerm A] getNet]
+  if {$input ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+    lappend leaves [list $inst $input {*}[pin_centre [$inst findITerm Y]]]
   }
 }
 if {![llength $leaves]} {
-  utl::error FLW 911 "No register leaf net to hang the memories on."
+  utl::error FLW 911 "No register leaf buffer to stand the memories' buffers beside."
 }
 set joined {}
 foreach inst [$block getInsts] {
@@ -214,20 +221,31 @@ foreach inst [$block getInsts] {
   lassign [pin_centre $clock] x y
   set best ""
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf leaf_inst net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $clock connect $best
-  lappend joined [format "%s on %s (%.1f um)" [$inst getName] [$best getName] [microns $best_distance]]
+  lassign $best leaf_inst net
+  set name clkbuf_mem_[llength $joined]
+  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
+  lassign [$leaf_inst getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $clock connect $output
+  lappend joined [format "%s by %s beside %s (%.1f um)" [$inst getName] $name [$leaf_inst getName] \
+    [microns $best_distance]]
 }
 if {[llength $joined] != 3} {
   utl::error FLW 929 "Clock tree: [llength $joined] memories joined, 3 expected."
 }
-utl::info FLW 912 "Clock tree: memories on register leaf nets: [join $joined {, }]."
+utl::info FLW 912 "Clock tree: memories on leaf buffers of their own: [join $joined {, }]."
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -236,8 +254,39 @@ estimate_parasitics -placement
 # The reset synchronizers of the west ports stand in the channel between
 # the west lanes, about 100 um from the tree, and the builder hung them on
 # a branch net (clock slew 173.5 ps at TT in run top_11). Each register
-# clock pin more than 40 um from its driver gets a buffer beside it, and a
-# repeater halfway when it lies more than 80 um away.
+# clock pin more than 40 um from its driver moves to the nearest leaf net
+# of its tree where one lies within 40 um; otherwise it gets a buffer
+# beside it, and a repeater halfway when it lies more than 80 um away. The
+# buffer adds some 30 ps to the leaf's arrival: in run top_17's tree four
+# spine registers 40 to 42 um from their leaves got one, and at placement
+# they stood 23 to 30 ps after the latest other register, the latest of
+# them in u_broadcaster0, where flat timing found the tree's latest
+# register (skew 101.8 ps at SS).
+
+# Leaf buffers by tree: the name's end after clkbuf_leaf_N_ names the tree
+set leaf_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} continue
+  if {[[$inst findITerm Y] getNet] eq "NULL"} continue
+  dict lappend leaf_buffers $tree $inst
+}
+
+# The nearest leaf buffer of the driver's tree within 40 um of the sink, or ""
+proc nearer_leaf {leaf_buffers driver x y} {
+  if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [[$driver getInst] getName] -> tree]} { return "" }
+  if {![dict exists $leaf_buffers $tree]} { return "" }
+  set best ""
+  foreach inst [dict get $leaf_buffers $tree] {
+    lassign [$inst getLocation] lx ly
+    set distance [microns [expr {abs($x - $lx) + abs($y - $ly)}]]
+    if {$distance <= 40.0 && ($best eq "" || $distance < $best_distance)} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set remote {}
 foreach pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -253,6 +302,15 @@ foreach pin [sta::all_registers -clock_pins] {
   lassign [[$driver getInst] getLocation] dx dy
   set distance [microns [expr {abs($x - $dx) + abs($y - $dy)}]]
   if {$distance > 40.0} {
+    set leaf [nearer_leaf $leaf_buffers $driver $x $y]
+    if {$leaf ne ""} {
+      $iterm disconnect
+      $iterm connect [[$leaf findITerm Y] getNet]
+      lassign [$leaf getLocation] lx ly
+      utl::info FLW 945 [format "Remote clock sink %s, %.1f um from its driver, moved to %s (%.1f um)." \
+        [get_full_name $pin] $distance [$leaf getName] [microns [expr {abs($x - $lx) + abs($y - $ly)}]]]
+      continue
+    }
     lappend remote [list $pin $x $y $dx $dy $distance]
   }
 }
