@@ -102,6 +102,9 @@ TOP_ECO_SPEF    ?=
 # against the extraction of its routed result in runs top_13 and top_14
 # (both rounds), see flow/rules/eco.tcl.
 top-eco: ECO_SETUP_MARGIN ?= 30
+# Two repair passes at most (the lane takes the script's three): a pass of
+# the top's round routes and extracts the whole top again.
+top-eco: ECO_PASSES ?= 2
 
 .PHONY: top-eco
 top-eco:

@@ -63,24 +63,17 @@ proc net_signatures {} {
 }
 
 remove_fillers
-set before [net_signatures]
 source $::env(FASTROUTE_TCL)
 source $::env(LDC_ROOT)/flow/rules/clock_layers.tcl
-global_route -start_incremental
 source $::env(LDC_ROOT)/flow/rules/padding.tcl
 
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-repair_design -verbose
-# The round's own slack after its repair reads high against the final
+# The round's own slack after its repair read high against the final
 # report of its routed result, with the constraints read in the same order
 # in both: +4.1 against -25.6 ps in run top_14, +14.8 against -21.2 ps in
-# its second round, +3.6 against -16.4 ps in run top_13. The nets that the
-# repair changes or adds carry no parasitics here until they are routed and
-# extracted, the likely cause (not verified). A round may name a setup
+# its second round, +3.6 against -16.4 ps in run top_13, +30.0 against
+# -16.9 ps in run top_17. The nets that the repair changes or adds carry
+# incremental global route parasitics until they are routed and extracted,
+# and the passes below extract before they judge. A round may name a setup
 # margin in LDC_ECO_SETUP_MARGIN (ps): the second round of run top_14, with
 # 30 ps and the first round's sign-off extraction, went from -21.9 to
 # -16.8 ps at sign-off, which does not separate the margin's share. The
@@ -90,112 +83,168 @@ set setup_margin 4
 if {[info exists ::env(LDC_ECO_SETUP_MARGIN)] && $::env(LDC_ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(LDC_ECO_SETUP_MARGIN)
 }
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin 8 -verbose
 
-# Only new and resized cells move in the legalization.
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# One repair pass: slew, setup and hold repair, legalization of the new and
+# resized cells, and the incremental global route of the nets they touch.
+# The resizer times each net it changes with the incremental global route
+# (a routed design makes repair_timing take routed parasitics for the rest).
+proc eco_repair {setup_margin} {
+  global_route -start_incremental
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental
 
-# ----------------------------------------------------------------------------
-# Routing and fill
-# ----------------------------------------------------------------------------
-# Nets whose pins changed or moved lose their wires, so that the router
-# builds them again from the new guides.
-set moved 0
-set fresh 0
-dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name]} {
-    incr fresh
-    continue
-  }
-  if {[dict get $before $name] eq $pins} continue
-  set wire [[[ord::get_db_block] findNet $name] getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-  }
-  incr moved
-}
-utl::info FLW 906 "ECO: $moved changed and $fresh new nets to route."
+  repair_design -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin 8 -verbose
 
-# Kept wires cut on a pin
-# A kept wire that the router cut at a worker edge (a gcell line) on top of
-# its own pin hands that pin to the worker across the line, which may hold
-# none of the pin's access points, and the router then stops on DRT-1231,
-# as on u_front.out_tag[6] SE in run lane_07. Such nets are routed again too.
-set block [ord::get_db_block]
-set grid [$block getGCellGrid]
-foreach x [$grid getGridX] {
-  set line_x($x) 1
-}
-foreach y [$grid getGridY] {
-  set line_y($y) 1
-}
-set decoder [odb::dbWireDecoder]
-set cut 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} continue
-  set ends {}
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op != $odb::dbWireDecoder_POINT_EXT} continue
-    lassign [$decoder getPoint_ext] x y ext
-    if {$ext == 0 && ([info exists line_x($x)] || [info exists line_y($y)])} {
-      lappend ends [list [[$decoder getLayer] getName] $x $y]
+  # Only new and resized cells move in the legalization.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-  if {$ends eq ""} continue
-
-  set shapes {}
-  foreach iterm [$net getITerms] {
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  check_placement -verbose
+  global_route -end_incremental
+}
+
+# Detailed route of the nets that the pass changed or added
+proc eco_route {before pass} {
+  # Nets whose pins changed or moved lose their wires, so that the router
+  # builds them again from the new guides.
+  set moved 0
+  set fresh 0
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name]} {
+      incr fresh
+      continue
+    }
+    if {[dict get $before $name] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+    incr moved
+  }
+  utl::info FLW 906 "ECO: $moved changed and $fresh new nets to route."
+
+  # Kept wires cut on a pin
+  # A kept wire that the router cut at a worker edge (a gcell line) on top of
+  # its own pin hands that pin to the worker across the line, which may hold
+  # none of the pin's access points, and the router then stops on DRT-1231,
+  # as on u_front.out_tag[6] SE in run lane_07. Such nets are routed again too.
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] {
+    set line_x($x) 1
+  }
+  foreach y [$grid getGridY] {
+    set line_y($y) 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set cut 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    set ends {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint_ext] x y ext
+      if {$ext == 0 && ([info exists line_x($x)] || [info exists line_y($y)])} {
+        lappend ends [list [[$decoder getLayer] getName] $x $y]
       }
     }
-  }
-  set hit 0
-  foreach end $ends {
-    lassign $end layer x y
-    foreach shape $shapes {
-      lassign $shape shape_layer x0 y0 x1 y1
-      if {$shape_layer eq $layer && $x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
-        set hit 1
-        break
+    if {$ends eq ""} continue
+
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       }
     }
-    if {$hit} break
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set hit 0
+    foreach end $ends {
+      lassign $end layer x y
+      foreach shape $shapes {
+        lassign $shape shape_layer x0 y0 x1 y1
+        if {$shape_layer eq $layer && $x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr cut
+    }
   }
-  if {$hit} {
-    odb::dbWire_destroy $wire
-    incr cut
+  utl::info FLW 908 "ECO: $cut more nets cut on their own pins to route."
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$pass.rpt \
+    -droute_end_iter 30 -verbose 1
+}
+
+# Extraction of the routed result, read by every corner
+proc eco_extract {pass} {
+  if {$pass == 1} {
+    define_process_corner -ext_model_index 0 X
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_eco_pass$pass.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
-utl::info FLW 908 "ECO: $cut more nets cut on their own pins to route."
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -droute_end_iter 30 -verbose 1
+# ----------------------------------------------------------------------------
+# Repair passes
+# ----------------------------------------------------------------------------
+# The nets that a pass changes or adds carry global route parasitics until
+# they are routed, and the global route of this design reads short of the
+# extraction (run top_17: -0.6 ps after the flow's repair at global route,
+# -29.2 ps on the routed base). So each pass ends with an extraction, and a
+# pass that leaves a setup or hold miss or a pin over the slew bar starts
+# the next one from that extraction, up to LDC_ECO_PASSES passes in all.
+set passes 3
+if {[info exists ::env(LDC_ECO_PASSES)] && $::env(LDC_ECO_PASSES) ne ""} {
+  set passes $::env(LDC_ECO_PASSES)
+}
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set before [net_signatures]
+  eco_repair $setup_margin
+  eco_route $before $pass
+  eco_extract $pass
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  # Pins are counted against the sign-off bar; the repair aims under 300 ps.
+  set_max_transition 320 [current_design]
+  set slew [sta::max_slew_violation_count]
+  set_max_transition 300 [current_design]
+  utl::info FLW 944 [format "ECO pass %d extracted: setup %.1f ps, hold %.1f ps, %d pins over 320 ps of slew." \
+    $pass $setup $hold $slew]
+  if {$setup >= 0.0 && $hold >= 0.0 && $slew == 0} break
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
