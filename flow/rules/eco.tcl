@@ -204,16 +204,25 @@ proc eco_route {before pass} {
     -droute_end_iter 30 -verbose 1
 }
 
-# Extraction of the routed result, read by every corner
+# Extraction of the routed result, read by every corner. The extraction
+# runs in a session of its own on a copy of the database, because it orders
+# the wires of the database it reads: the lane's round of run lane_11, which
+# extracted in this session, wrote its wires as ordered paths, and the
+# layout written from them lost seven 3 nm pin stubs on M2 that the
+# database still held (sign-off LVS, gds/wires).
 proc eco_extract {pass} {
-  if {$pass == 1} {
-    define_process_corner -ext_model_index 0 X
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_eco_pass$pass.spef
-  write_spef $spef
+  set base $::env(RESULTS_DIR)/6_eco_pass$pass
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $base.spef"
+  close $script
+  exec [info nameofexecutable] -no_init -exit -threads $::env(NUM_CORES) $base.tcl >@ stdout 2>@ stderr
+  file delete $base.odb
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $base.spef
   }
 }
 
