@@ -91,3 +91,19 @@ check-views:
 	$(MAKE) --no-print-directory check-views-lane || failed=1; \
 	$(MAKE) --no-print-directory check-views-top || failed=1; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Integration note figures
+# ----------------------------------------------------------------------------
+# One file for each corner beside the top's views (flow/handoff_figures.tcl)
+.PHONY: figures-top
+figures-top:
+	test -f $(VIEWS_ROOT)/top/ldc_top_SS.spef || { echo "missing the top's views"; exit 1; }
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%:*}; name=$${pair#*:}; \
+	  $(call orfs,ldc_top,$(DONT_USE_PLACE),FLOW_VARIANT=$(HANDOFF_VARIANT) CORNERS=$$corner \
+	    run RUN_SCRIPT=$(LDC_ROOT)/flow/handoff_figures.tcl RUN_LOG_NAME_STEM=handoff_figures_$$name \
+	    LDC_SOURCE=$(TOP_FINAL)/6_final.odb LDC_SPEF=$(VIEWS_ROOT)/top/ldc_top_$$name.spef \
+	    LDC_CORNER=$$name LDC_FIGURES_OUT=$(VIEWS_ROOT)/top/figures_$$name.txt \
+	    $(TOP_TYPICAL_LIBS)) || exit 1; \
+	done
