@@ -16,7 +16,9 @@ LDC_VARS_ldc_top = TOP_RTL="$(TOP_RTL)"
 # would take the slow clock-to-output and hide hold at the top. The routed
 # SDC loses its set_driving_cell lines, because write_timing_model counts a
 # port's driver into every arc (up to 52 ps on the fill data inputs' setup
-# and hold).
+# and hold). A view whose content is unchanged keeps its file and time,
+# because ORFS redoes the top from synthesis for a newer lane Liberty, as
+# it did after run top_19's detailed routing.
 LANE_ABSTRACT_STAGE ?= 6_final
 LANE_VIEW_VARIANT   ?= base
 LANE_VIEWS := $(LANE_BUILD)/views
@@ -33,9 +35,11 @@ lane-abstract:
 	  sed '/^set_driving_cell /d' ../$(LANE_VIEW_VARIANT)/$(LANE_ABSTRACT_STAGE).sdc > $(LANE_ABSTRACT_STAGE).sdc
 	for corner in slow fast typical; do \
 	  $(call orfs,ldc_lane,$(DONT_USE_PLACE),FLOW_VARIANT=abstract ABSTRACT_SOURCE=$(LANE_ABSTRACT_STAGE) CORNERS=$$corner do-generate_abstract) || exit 1; \
-	  cp $(LANE_ABSTRACT_WORK)/ldc_lane_$$corner.lib $(LANE_VIEWS)/; \
+	  cmp -s $(LANE_ABSTRACT_WORK)/ldc_lane_$$corner.lib $(LANE_VIEWS)/ldc_lane_$$corner.lib || \
+	    cp $(LANE_ABSTRACT_WORK)/ldc_lane_$$corner.lib $(LANE_VIEWS)/; \
 	done
-	cp $(LANE_ABSTRACT_WORK)/ldc_lane.lef $(LANE_VIEWS)/
+	cmp -s $(LANE_ABSTRACT_WORK)/ldc_lane.lef $(LANE_VIEWS)/ldc_lane.lef || \
+	  cp $(LANE_ABSTRACT_WORK)/ldc_lane.lef $(LANE_VIEWS)/
 
 # ----------------------------------------------------------------------------
 # Top
