@@ -15,9 +15,10 @@ with signal pins on its north, west and south edges, a power mesh on M8 and
 M9 that lands directly on the chip's bumps, and every third M7 track left
 free for chip routing across the block.
 
-Figures measured on a layout name their run. Those of run ``top_14`` were
+Figures measured on a layout name their run. Those of run ``top_19`` were
 read from the database of its ECO round (RTL of commit e83609b), whose
-lanes are those of the ECO round of run ``lane_09``. Each figure will be
+lanes are those of the ECO round of run ``lane_11``; the clock arrivals,
+outline, pins and straps come from ``make figures-top``. Each figure will be
 replaced by that of the next routed run.
 
 1.1 Views
@@ -62,7 +63,7 @@ that rests on those views is marked (est.).
 2.1 Outline
 -----------
 
-The outline of run ``top_14`` is given in the following table, in um from
+The outline of run ``top_19`` is given in the following table, in um from
 the die's lower left corner. The four lanes (216.000 x 144.720 um each)
 stand 2 x 2 on either side of the spine, with the west channel between the
 two west lanes.
@@ -80,7 +81,7 @@ West channel   1.080 to 217.080     146.880 to 157.680
 -----------
 
 The block has 490 signal pins and none on the east edge. The following table
-gives them by interface, edge and layer in run ``top_14``, with the span of
+gives them by interface, edge and layer in run ``top_19``, with the span of
 the pin centres along the edge in um (x on the north and south edges, y on
 the west edge). The LEF gives each pin's exact place.
 
@@ -136,7 +137,7 @@ either clock.
 3.2 Clock arrival
 -----------------
 
-The following table gives the clock arrival in run ``top_14`` (ECO round)
+The following table gives the clock arrival in run ``top_19`` (ECO round)
 from the clock pin, at the rising edge with the 5% late derate, in ps. It
 was measured in a timing session for each corner on the routed database
 with the flow's extraction and the lane views written without driving
@@ -145,25 +146,24 @@ cells.
 ===============================  ==============  ==============  ==============
 Clock pins                       SS              TT              FF
 ===============================  ==============  ==============  ==============
-Lanes' ``clk`` (four)            162.4 to 166.0  128.5 to 132.2  110.9 to 115.3
-Top registers, ``clk`` (11,142)  395.3 to 455.1  305.7 to 362.3  256.2 to 312.3
-Top registers, ``clk``, mean     414.5           321.1           269.8
-Port registers, ``clk`` (466)    396.9 to 454.4  307.3 to 361.6  258.1 to 311.5
-Port registers, ``clk``, mean    414.8           322.6           271.9
-Spine memories (three)           422.8 to 443.6  328.9 to 348.9  277.2 to 297.4
-Registers, ``pclk`` (621)        269.8 to 336.2  207.9 to 261.3  173.1 to 220.2
-Registers, ``pclk``, mean        280.9           216.4           181.2
-Port registers, ``pclk``, mean   281.2           216.7           181.6
+Lanes' ``clk`` (four)            159.1 to 165.5  125.8 to 132.4  108.4 to 115.2
+Top registers, ``clk`` (11,142)  387.7 to 451.9  298.0 to 358.2  248.9 to 306.8
+Top registers, ``clk``, mean     417.8           324.3           273.0
+Port registers, ``clk`` (466)    390.2 to 448.1  300.8 to 354.1  251.8 to 302.4
+Port registers, ``clk``, mean    418.4           326.2           275.6
+Spine memories (three)           430.9 to 448.7  337.0 to 353.0  285.0 to 300.0
+Registers, ``pclk`` (621)        266.2 to 324.4  205.8 to 254.3  170.6 to 215.4
+Registers, ``pclk``, mean        281.2           216.2           180.8
+Port registers, ``pclk``, mean   282.0           217.0           181.4
 ===============================  ==============  ==============  ==============
 
 The lane's Liberty view gives 222.1 to 261.4 ps at SS from its ``clk`` pin
 to its registers. The top's registers, the registers behind its clock gates
 and its memories are balanced to the lane pins plus the middle of that
-range. Timed flat through both levels, the lanes' registers arrive 420.8 to
-456.0 ps from the block's clock pin at SS, about 255 to 294 ps after their
-lane pins and some 30 ps later than the view gives (the cause was not
-read). The flat tree of run ``top_14`` (ECO round) has 456.0 ps of
-insertion and 60.7 ps of skew at SS (324.9 ps and 68.7 ps at FF), within
+range. Timed flat through both levels, the lanes' registers arrive 415.5 to
+455.1 ps from the block's clock pin at SS, about 250 to 290 ps after their
+lane pins. The flat tree of run ``top_19`` (ECO round) has 455.1 ps of
+insertion and 67.4 ps of skew at SS (324.4 ps and 75.5 ps at FF), within
 the specification's 600 ps and 100 ps (Likasite-LDC Specification,
 section 10.3).
 
@@ -200,22 +200,22 @@ block meets the rest of the period less its setup uncertainty. A chip
 register on these paths that is clocked earlier or later than the block's
 mean port register arrival spends the difference from its share. The
 project's constraints take that edge at the clock pin of one register near
-the mean. In run ``top_14`` (ECO round) the mean arrives as given in the
+the mean. In run ``top_19`` (ECO round) the mean arrives as given in the
 following table, midway between its early and late figures, from the clock
 pin.
 
 =======  ========  ========  ========
 Clock    SS        TT        FF
 =======  ========  ========  ========
-clk      386.5 ps  299.4 ps  251.7 ps
-pclk     260.2 ps  201.2 ps  168.7 ps
+clk      390.6 ps  304.5 ps  257.3 ps
+pclk     261.6 ps  201.7 ps  169.0 ps
 =======  ========  ========  ========
 
 Sign-off also holds every port register within 5% of the period (45.45 ps
-on ``clk``) of that edge. In run ``top_14`` (ECO round) every ``clk`` port
-register lies within 35.7 ps of it at SS, the latest an AXI read data
-register (``u_axi_master.wdata_q[78]``), and every ``pclk`` port register
-within 8.4 ps.
+on ``clk``) of that edge. In run ``top_19`` (ECO round) the sign-off
+command's clock check passes on both clocks at every corner, and by the
+late arrivals of section 3.2 the ``clk`` port registers stand within
+29.7 ps of their mean at SS.
 
 The AXI port uses IDs 0 and 1, one for each eye, and needs each ID's
 responses in request order. It issues INCR bursts of at most six 16-byte
@@ -229,11 +229,11 @@ The block has one supply pair, VDD and VSS, and takes it from the chip's
 bumps on its own M9 straps. Each rail has a bump every 50 um in x and in y,
 and the two rails are offset by 25 um in both. VDD bumps stand at
 (25 + 50 i, 25 + 50 j) um and VSS bumps at (50 + 50 i, 50 + 50 j) um from
-the die's lower left corner, 60 of each on the outline of run ``top_14``.
+the die's lower left corner, 60 of each on the outline of run ``top_19``.
 Sign-off feeds each bump at three points 6 um apart on the M9 strap under
 its 16 um pad.
 
-The straps of run ``top_14`` are given in the following table, in um from
+The straps of run ``top_19`` are given in the following table, in um from
 the die's lower left corner. VDD has 56 straps on M8 and VSS 55, and each
 has a narrow one (0.212 um) at the core's south edge, at y = 1.236 (VDD)
 and y = 1.556 (VSS); each rail has 10 straps on M9.
@@ -259,10 +259,10 @@ The static IR drop limit is 3% of the supply on each rail, counted from the
 bumps. It is split into 2.5% at the top and 0.5% inside a lane, since the
 drops of the two levels add (Likasite-LDC Specification, section 10.3). The
 lane measures 0.477% on VDD and 0.561% on VSS in the ECO round of run
-``lane_09`` (est.), both worst at a clock tree buffer. Sign-off measured the
-top on the ECO round of run ``top_14``, with each lane drawing its 99.1 mW
-(467 mW in all), at 2.175% on VDD, worst at ``u_lane1``, and 1.691% on VSS,
-worst at a leaf clock buffer (est.), within the 2.5% share. The sign-off
+``lane_11`` (est.), both worst at a clock tree buffer. Sign-off measured the
+top on the ECO round of run ``top_19``, with each lane drawing its 99.1 mW
+(467 mW in all), at 2.17% on VDD and 1.61% on VSS (est.), within the 2.5%
+share. The sign-off
 analysis feeds each lane at the middle of each of its M6 pins, so the
 stubs over the lanes carry that current from there; with one stub pair
 every 3.84 um and M8 straps every 10.8 um, run ``top_13`` read 6.03% and
@@ -276,11 +276,11 @@ every 3.84 um and M8 straps every 10.8 um, run ``top_13`` read 6.03% and
 
 Every third M7 track over the whole die is kept free of the block's shapes,
 power stubs included, for chip routing that crosses the block. The tracks
-are vertical. Their positions in run ``top_14`` are given in the following
+are vertical. Their positions in run ``top_19`` are given in the following
 table, in um from the die's lower left corner.
 
 =========================  ===========================================
-Item                       Run ``top_14``
+Item                       Run ``top_19``
 =========================  ===========================================
 M7 track pitch             0.064, first track at x = 0.016
 Reserved tracks            x = 0.016 + 0.192 k, k = 0 to 2,659
@@ -303,20 +303,20 @@ mesh.
 
 The following table gives the three manufacturability rules (Likasite-LDC
 Specification, section 10.4) as measured by the project's rule check on the
-ECO database of run ``top_14``.
+ECO database of run ``top_19``.
 
 ==================  ============================  ============================
-Rule                Requirement                   Run ``top_14``
+Rule                Requirement                   Run ``top_19``
 ==================  ============================  ============================
-Clock trunk layers  nets above the leaf buffers   149.1 um of trunk wire on M2
+Clock trunk layers  nets above the leaf buffers   150.62 um of trunk wire on M2
                     on M5 to M7                   to M4 beyond pin access, on
-                                                  96 nets (open)
+                                                  102 nets (open)
 Padding             one free site on each side    0 of 9,895 cells without it
                     of every cell with five or
                     more signal pins
 M7 reserve          every third track free        2,660 of 2,660 reserved
-                                                  tracks free, 7,824 of 7,980
-                                                  M7 tracks (98.0%) free of
+                                                  tracks free, 7,792 of 7,980
+                                                  M7 tracks (97.6%) free of
                                                   signal and clock wiring
 ==================  ============================  ============================
 
@@ -388,8 +388,8 @@ Chain   Clock  Path (flops)                                    Flops
 Every scan flop has an inverting output only, and no chain holds another
 inverter, so the chains of odd length (0 to 2, 4 to 6 and 8) invert and
 the others do not. The synchronizers' flops are on no chain. The shift
-simulation passes through all nine chains on the netlists of run ``top_14``
-(ECO round).
+simulation passes through all nine chains on the netlists of runs
+``top_14`` and ``top_19`` (ECO rounds).
 
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high, and
 the tester holds ``rst_n`` and ``presetn`` inactive. ``scan_en`` may change
@@ -399,35 +399,33 @@ only while both clocks are stopped, and it must be low in functional mode.
 ============
 
 The block is not signed off. The sign-off command's whole run on the ECO
-round of run ``top_14`` found LVS, equivalence with the synthesized
-netlist, the RTL comparison, crossings, structure, the clocks, hold, power,
-the static drop, routing and the grid passing. The items still open are
-given in plain terms in the following table, with the run that measured
-each. Timing figures on paths through a memory are estimates.
+round of run ``top_19`` found LVS, equivalence with the synthesized
+netlist, the RTL comparison, crossings, structure, the clocks (the port
+registers' skew included), hold, power, the static drop, routing and the
+grid passing. The items still open are given in plain terms in the
+following table, with the run that measured each. Timing figures on paths
+through a memory are estimates.
 
 ====================  ========================================================
 Item                  State
 ====================  ========================================================
-Setup at SS           misses by 21.9 ps on 58 endpoints (``top_14`` ECO
-                      round), all from the pixel ready inputs to the merges'
-                      pixel data registers. Hold is met in every mode and
-                      corner. Flat timing through both levels misses the
-                      same paths by 36.5 ps, and hold at FF by 0.6 ps on two
-                      paths into ``u_lane2`` that the lane's view meets.
-Slew                  one pin at 331.5 ps against 320 ps at SS
-                      (``top_14`` ECO round).
-DRC at the lane       the grid's M7 stubs over the lanes end at the lanes'
-edges                 north and south edges 32 nm from the channel's stubs,
-                      and their V7 arrays end flush with them (260 markers
-                      in the windows drawn, ``top_14`` ECO round). The flow
-                      now carries each stub end past the edge; a top run
-                      again from its floorplan clears it.
+Setup at SS           misses by 9.7 ps on 13 endpoints (``top_19`` ECO round),
+                      the gaze input paths into ``u_gaze_capture0``. Hold is
+                      met in every mode and corner. Flat timing through both
+                      levels misses the same paths by 21.1 ps.
+Slew                  two pins at 338.6 and 330.0 ps against 320 ps at SS
+                      (``top_19`` ECO round). The lane view gives 15 fill
+                      data inputs 5.6 to 35.2 fF of pin capacitance, which
+                      the top's nets to them must drive.
+Hand-off Liberty      the clock to output arcs of the gaze ready outputs
+                      read 5.2 to 10.5 ps under the routed timing, over the
+                      read-back check's 1% bar (``top_19`` views).
 Static IR drop, lane  VSS 0.561% against 0.5%, at a clock tree buffer
                       at the west end of a row segment beside a bank
-                      (``lane_09`` ECO round, est.).
-Clock trunk layers    149.1 um of trunk wire on M2 to M4 in the top
-                      (``top_14`` ECO round) and 113.9 um in the lane
-                      (``lane_09`` ECO round).
+                      (``lane_11`` ECO round, est.).
+Clock trunk layers    150.62 um of trunk wire on M2 to M4 in the top
+                      (``top_19`` ECO round) and 115.35 um in the lane
+                      (``lane_11`` ECO round).
 Steepest lines        issue 61.1% against 95% from 768 x 768 buffers (bench).
                       While this run fails, coverage and mutants are not
                       judged.

@@ -12,13 +12,14 @@ pixel streams. The design is built for ASAP7 with OpenROAD-flow-scripts.
 
 ![Routed lane](runs/lane_10_routed.png)
 
-The picture is the routed lane of run `lane_10` (ECO round): the eight
+The picture is the routed lane of run `lane_10` (ECO round; run `lane_11`
+rebuilt it and draws the same picture): the eight
 tile-cache banks stand in two groups in the west half, each pair of columns
 facing a shared channel, and the map and filter pipeline fills the east half
-up to the port edge that faces the spine. The routed top of run `top_17`
-(ECO round) is in `runs/top_17_routed.png`: the four lanes around the spine,
+up to the port edge that faces the spine. The routed top of run `top_19`
+(ECO round) is in `runs/top_19_routed.png`: the four lanes around the spine,
 the staging buffers at its north end and the merges at its south end
-(earlier tops in `runs/top_14_routed.png`, `runs/top_13_routed.png`, `runs/top_12_routed.png`,
+(earlier tops in `runs/top_17_routed.png`, `runs/top_14_routed.png`, `runs/top_13_routed.png`, `runs/top_12_routed.png`,
 `runs/top_11_routed.png` and `runs/top_07_placed.png`).
 
 **Status: not signed off.** The specification, models, RTL and bench are
@@ -30,35 +31,37 @@ table handshake fix, the distributed core reset and the registers kept
 under their RTL names, followed from a failing bench run and sign-off
 reports (section RTL freeze).
 
-The lane's sign-off takes its ECO round (run `lane_10`, which rebuilt run
-`lane_09`'s RTL and flow from the committed files on a new machine with
-the flows on 14 threads; up to global route it repeated `lane_09` exactly).
-Setup (+4.3 ps), hold (+6.5 ps), slew, the port registers' skew, DRC, LVS
-and equivalence pass; the lane's tree has 285.4 ps of insertion and 30.0 ps
+The lane's sign-off takes its ECO round (run `lane_11`, which rebuilt run
+`lane_10`'s RTL and flow from the committed files on a new machine, with
+the ECO round that extracts each pass in a session of its own; its sign-off
+figures repeat `lane_10`'s to the last digit). Setup (+4.3 ps), hold
+(+6.5 ps), slew, the port registers' skew, DRC, LVS and equivalence pass; the lane's tree has 285.4 ps of insertion and 30.0 ps
 of skew at SS, within its share of the flat budget. Its open items are the
 VSS drop at the clock tree buffers (0.561% against 0.5%) and 115.35 um of
 clock trunk wire below M5, besides the bench items above. Its whole
 `signoff run` ends SIGNOFF OPEN, with every failing item on the pending
 list.
 
-The top's latest run is `top_17` (RTL of commit e83609b, flow of commit
-6da6dc3, lanes of run `lane_10`'s ECO round). Against run `top_14` it keeps
-the merges' registers inside their region after global placement
-(`flow/top/post_global_place.tcl`), whose 509 registers outside it had
-drawn the pixel ready paths 99 um north, carries the lane grids' M7 stubs
-past the lane edges (`flow/top/post_pdn.tcl`), and runs its ECO round 30 ps
-past met (record `runs/top_16_merge_region.rst`). It routed with no
-violation. The sign-off command's whole run on its ECO round ends SIGNOFF
-FAIL with 20 checks passing. DRC finds no marker (run `top_14`: 260 at the
-lane edges) and fails only on the two pending rows of those markers, now
-removed; the clock check fails on the AXI port registers' skew (up to
-54.6 ps from their mean against 45.45 ps, 22 of 466 at SS), now a pending
-row. Setup misses by 16.9 ps on 2 endpoints inside `u_broadcaster1` (run
-`top_14`: -21.9 ps on 58 pixel ready endpoints, which now meet), hold is
-met, and eight pins exceed the 320 ps slew bar (worst 350.2 ps). Flat
-timing through both levels holds 488.3 ps of insertion but 101.8 ps of
-skew at SS against 100 ps, with the latest registers in `u_broadcaster0`
-at the tree's north end, the next class to read.
+The top's latest run is `top_19` (RTL of commit e83609b, flow of commit
+11a129d, lanes of run `lane_11`'s ECO round; record
+`runs/top_19_tree_leaves.rst`). Against run `top_17` each spine memory
+takes a leaf buffer of its own (a memory clock pin loads 25 fF and had
+slowed the register leaf it shared), a register far from its leaf moves to
+a nearer leaf before it gets a buffer, and the ECO round extracts its
+routed result after each pass, in a session of its own, and repairs again
+from that extraction. It routed with no violation. The sign-off command's
+whole run on its ECO round passes the port registers' skew (run `top_17`:
+54.6 ps against 45.45 ps), LVS, the static drop, routing and the RTL
+comparison; setup misses by 9.7 ps on 13 endpoints, the gaze input paths
+into `u_gaze_capture0` (the `u_broadcaster1` paths of `top_17` meet), hold
+is met, and two pins exceed the 320 ps slew bar (338.6 ps). Its clock
+check failed only on the port skew's pending row, now removed. Flat timing
+through both levels holds 455.1 ps of insertion and 67.4 ps of skew at SS
+(run `top_17`: 101.8 ps), and misses setup by 21.1 ps on the same gaze
+paths. The scan shift simulation passes through all nine chains. The
+hand-off views were built; their read-back check fails on the clock to
+output arcs of the two gaze ready outputs (5.2 to 10.5 ps against a 1%
+bar), a listed miss.
 
 ## Targets and measured results
 
@@ -77,27 +80,27 @@ are estimates.
 | Issue rate, steepest lines, 768 x 768 buffers | at least 95% | 61.14%; a candidate with six-entry bank queues and eight group buffers reaches 95.95% in the bench but misses timing by 635 ps in a trial synthesis (review R23 to R33) and is not in the RTL | open after a third attempt: the staging port blocked by runs of beats and words waiting for bank credit (`doc/model_results.rst`, section 5) | bench `top_edge`, commit d50d62c; `model/lane_fill_cycles.py` (commit b2ff6bd) |
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit d50d62c |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
-| Core clock, lane, routed | 909 ps | setup +4.3 ps at SS, hold +6.5 ps (sign-off, routed, after the ECO round; run `lane_09`: +4.3 and +7.9 ps) | met | run `lane_10` ECO round (RTL 3df33e4, flow 6a95608 on 14 threads), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_17` after its ECO round: setup -16.9 ps on 2 endpoints inside `u_broadcaster1` (19.1 ps in all); hold met (+6.9 ps); eight pins over the 320 ps slew bar (worst 350.2 ps); routed base -29.2 ps (ORFS final report); run `top_14`: -21.9 ps on 58 pixel ready endpoints | open | run `top_17` (RTL e83609b, flow 6da6dc3, lanes of run `lane_10`), whole sign-off, `runs/top_16_merge_region.rst` |
+| Core clock, lane, routed | 909 ps | setup +4.3 ps at SS, hold +6.5 ps (sign-off, routed, after the ECO round; the same in run `lane_10`) | met | run `lane_11` ECO round (RTL 3df33e4, flow 09d51b8 on 14 threads), `runs/signoff.csv` |
+| Core clock, top | 909 ps | run `top_19` after its ECO round: setup -9.7 ps on 13 endpoints, the gaze input paths into `u_gaze_capture0` (57.7 ps in all); hold met; two pins over the 320 ps slew bar (worst 338.6 ps); routed base -23.3 ps (ORFS final report); run `top_17`: -16.9 ps on 2 endpoints and eight slew pins | open | run `top_19` (RTL e83609b, flow 11a129d, lanes of run `lane_11`), whole sign-off, `runs/top_19_tree_leaves.rst` |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
 | Top size | 15,000 cells (planned 126,000 at RTL freeze) | 73,935 cells at synthesis with buffers, 64,865 without buffers and ties | within the planned size | run `top_14` (e83609b), whole sign-off |
-| Lane utilization, routed | 52% | 51.8% | met | run `lane_10` ECO round |
-| SLVT share | at most 28% of cells | lane 12.7%, top 11.6%, chip 12.4% of 368,119 cells, routed | met | runs `lane_10` and `top_17` ECO rounds |
-| Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 30.0 ps slow, 35.5 ps fast; port registers within their bar at sign-off | met | run `lane_10` ECO round, `make flat-sta-lane` and sign-off |
-| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_17` (ECO round): 488.3 ps and 101.8 ps slow, 337.9 ps and 90.6 ps fast (run `top_14`: 456.0 ps and 60.7 ps slow); flat setup -16.9 ps at SS on the two `u_broadcaster1` paths; the top's AXI port registers up to 54.6 ps from their mean at SS (bar 45.45 ps); lane alone 285.4 ps and 30.0 ps slow | open (skew, setup, port skew) | runs `lane_10` and `top_17` ECO rounds, `make flat-sta-top` and sign-off |
+| Lane utilization, routed | 52% | 51.8% | met | run `lane_11` ECO round |
+| SLVT share | at most 28% of cells | lane 12.7%, top 11.7%, chip 12.5% of 367,577 cells, routed | met | runs `lane_11` and `top_19` ECO rounds |
+| Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 30.0 ps slow, 35.5 ps fast; port registers within their bar at sign-off | met | run `lane_11` ECO round, `make flat-sta-lane` and sign-off |
+| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_19` (ECO round): 455.1 ps and 67.4 ps slow, 324.4 ps and 75.5 ps fast (run `top_17`: 101.8 ps slow); the AXI port registers within their bar at sign-off; flat setup -21.1 ps at SS on the gaze input paths; lane alone 285.4 ps and 30.0 ps slow | met (tree), open (flat setup) | runs `lane_11` and `top_19` ECO rounds, `make flat-sta-top` and sign-off |
 | Static IR drop, lane | 0.5% of the 3% | VSS 0.561% and VDD 0.477%, both at a clock tree buffer (the same in runs `lane_09` and `lane_10`); the drop beside the banks' grid halo (0.985% in run `lane_07`) is gone | open (VSS) | run `lane_10` ECO round, `runs/signoff.csv` |
-| Static IR drop, top | 2.5% of the 3% | VDD 2.175% (at `u_lane1`), VSS 1.614% (at `u_lane2`) from the specification's bump sources with each lane drawing its 99.1 mW (est.); run `top_13`: 6.03% and 4.52% with the sparser grid | met | run `top_17` ECO round, whole sign-off |
-| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 115.35 um on 85 nets in the lane (113.9 um in run `lane_09`, 236.5 um in run `lane_07`), 155.46 um on 104 nets in the top (149.1 um in run `top_14`, 332.6 um in run `top_11`) | open | runs `lane_10` and `top_17` ECO rounds |
-| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_10` and `top_17` ECO rounds |
-| M7 reserve on the top | a third free | all 2,660 reserved tracks free; 97.7% of all M7 tracks free of signal and clock wiring | met | run `top_17` ECO round |
-| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops on run `lane_10`; top: 9 chains, 45,583 flops through the four lanes on run `top_14` (not run on `top_17`); both on the routed netlists | met (top on `top_14`) | `make scan-shift` on the ECO rounds of runs `lane_10` and `top_14` |
+| Static IR drop, top | 2.5% of the 3% | VDD 2.17%, VSS 1.61% (sign-off analysis log) from the specification's bump sources with each lane drawing its 99.1 mW (est.); run `top_17`: 2.175% and 1.614%; run `top_13`: 6.03% and 4.52% with the sparser grid | met | run `top_19` ECO round, whole sign-off |
+| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 115.35 um on 85 nets in the lane (the same in run `lane_10`, 236.5 um in run `lane_07`), 150.62 um on 102 nets in the top (155.46 um in run `top_17`, 332.6 um in run `top_11`) | open | runs `lane_11` and `top_19` ECO rounds |
+| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_11` and `top_19` ECO rounds |
+| M7 reserve on the top | a third free | all 2,660 reserved tracks free; 97.6% of all M7 tracks free of signal and clock wiring | met | run `top_19` ECO round |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops; top: 9 chains through the four lanes; both on the routed netlists | met | `make scan-shift` on the ECO rounds of runs `lane_11` and `top_19` |
 | Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of e83609b |
 | Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_10` and `top_13`; `make check-views` passes on both (LEF pins on their GDS pins, Liberty arcs within 1% or 0.5 ps of routed timing, cell and port counts, SDC port slacks equal to the project SDC's); not yet built on runs `top_14` and `top_17` | met for `lane_10` and `top_13`, open for `top_17` | runs `lane_10` and `top_13` ECO rounds |
-| Continuous integration | about 20 minutes | whole `.ci/run` 22 min 28 s from a clean clone with an empty HOME on the landing commit, with the top's placement and clock tree beside it on the same machine (21 min 23 s on cd4d696) | near | `.ci/run`, commit 4ebebf5 |
-| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_10`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_17`: SIGNOFF FAIL, 20 checks pass (the static drop, LVS, the RTL comparison and routing among them), failed the clock check on the AXI port registers' skew and DRC on two pending rows with no marker left under them (both lists corrected after the run), open setup, slew, the lane level and the bench items | open | both recorded at commit 6da6dc3 in `runs/signoff.csv`; `signoff/pending` |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_11` and `top_19`; `make check-views-lane` passes; `make check-views-top` fails on 5 Liberty arcs, the gaze ready outputs' clock to output 5.2 to 10.5 ps under the routed timing against a 1% bar (every other arc, the LEF, netlist and SDC pass); `make figures-top` wrote the integration notes' figures | open (top Liberty, 5 arcs) | runs `lane_11` and `top_19` ECO rounds |
+| Continuous integration | about 20 minutes | whole `.ci/run` 22 min 26 s from a clean clone with an empty HOME, with the top's detailed routing beside it on the same machine | near | `.ci/run`, commit e61b45d |
+| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_11`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_19`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, the RTL comparison and routing among them), failed the clock check only on the port skew's pending row, which nothing failed under and which was removed after the run; open setup, slew, the lane level and the bench items | open | both recorded in `runs/signoff.csv` (flow 11a129d); `signoff/pending` |
 
 Open items stand in `signoff/pending` with their figures.
 
