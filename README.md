@@ -192,11 +192,12 @@ stages run in `make signoff`.
 | `make model` | the Murphi models and the reference-vector check (outside CI) |
 | `make lane-legal lane-repair` | the lane through legal placement and a setup repair |
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global and detailed routing, and GDS |
-| `make lane-eco`, `make lane-eco2` | the ECO round on the routed lane, which sign-off and the top take, and a second round from the first one's sign-off extraction (not run) |
+| `make lane-eco`, `make lane-eco2` | the ECO round on the routed lane (repair, route and extraction in passes until it meets, three at most, two on the top), which sign-off and the top take, and a second round from the first one's sign-off extraction (not run) |
 | `make top-eco` | the ECO round on the routed top, which sign-off and the own checks take; with `TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_ECO_SPEF=DIR ECO_SETUP_MARGIN=30` a second round from a sign-off extraction with a setup margin (outside the chain) |
 | `make top-memory-tracks` | moves spine memories placed off the M4 pitch onto it in a global-route database (run `top_09`) |
 | `make lane-abstract` | the lane's LEF and Liberty that the top reads, one corner a session, without driving cells |
 | `make views`, `make check-views` | the hand-off views of both levels in `build/views` and their read-back check |
+| `make figures-top` | the integration notes' figures (clock arrivals by corner, outline, pins, straps) from the routed top and its views |
 | `make top-legal top-repair` | the top through legal placement and a setup repair |
 | `make top-cts top-grt top-route top-final` | the top's clock tree, routing and GDS |
 | `make own-checks-lane own-checks-top` | utilization, SLVT share, the three rules and flat timing with skew and insertion |
