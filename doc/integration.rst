@@ -414,9 +414,8 @@ Setup at SS           misses by 9.7 ps on 13 endpoints (``top_19`` ECO round),
                       met in every mode and corner. Flat timing through both
                       levels misses the same paths by 21.1 ps.
 Slew                  two pins at 338.6 and 330.0 ps against 320 ps at SS
-                      (``top_19`` ECO round). The lane view gives 15 fill
-                      data inputs 5.6 to 35.2 fF of pin capacitance, which
-                      the top's nets to them must drive.
+                      (``top_19`` ECO round), one of them on a reset limit
+                      net that runs to two lanes across the spine.
 Hand-off Liberty      the clock to output arcs of the gaze ready outputs
                       read 5.2 to 10.5 ps under the routed timing, over the
                       read-back check's 1% bar (``top_19`` views).

@@ -50,4 +50,4 @@ lane_10,ldc_lane,3df33e4 (flow 6a95608; flows on 14 threads from 6da6dc3),6 GDS 
 top_17,ldc_top,e83609b (flow 6da6dc3; lane views of lane_10's ECO round),6 GDS (top_16 rebuilt; routed base -29.2 ps in the flow's final report; ECO round; whole sign-off SIGNOFF FAIL on port skew and two stale DRC pending rows),-16.9,-19.1,6.9,0,0,11590.5,top_16_merge_region.rst
 lane_11,ldc_lane,3df33e4 (flow 09d51b8: ECO round extracting each pass in a session of its own),6 GDS (lane_10 rebuilt on a new machine; the first ECO round extracted in its own session and failed sign-off LVS on seven 3 nm M2 stubs; round run again; whole sign-off SIGNOFF OPEN with lane_10's figures),4.3,0,6.5,0,0,10066.1,top_19_tree_leaves.rst
 top_18,ldc_top,e83609b (flow 3ff7d1e: memories on leaf buffers of their own; remote sinks moved to nearer leaves),4 CTS (second checkout; lane views of lane_11's tree; top registers 482.0 to 520.7 ps at placement against 482.0 to 551.5 ps with the old rules),,,,,,,top_19_tree_leaves.rst
-top_19,ldc_top,e83609b (flow 11a129d; lane views of lane_11's ECO round),6 GDS (routed base -23.3 ps; ECO round of two extracted passes; whole sign-off SIGNOFF FAIL only on the port skew's stale pending row; port skew and flat tree met),-9.7,-57.7,8.1,0,0,,top_19_tree_leaves.rst
+top_19,ldc_top,e83609b (flow 11a129d; lane views of lane_11's ECO round),6 GDS (routed base -23.3 ps; ECO round of two extracted passes; whole sign-off SIGNOFF FAIL only on the port skew's stale pending row; port skew and flat tree met),-9.7,-57.7,8.1,0,0,11551.2,top_19_tree_leaves.rst

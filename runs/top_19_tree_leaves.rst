@@ -102,8 +102,9 @@ then written again from that round, identical in content to those the top
 had read but with new file times, and ORFS took them as a newer lane
 Liberty: the next ``make top-final`` redid the top from synthesis. It was
 stopped in detailed placement, with the routed results still in place, and
-the result files' times were set back in stage order (a dry run of each
-ORFS stage then found nothing to do). The lane abstract now keeps a view
+the result files' times were set back in stage order (dry runs of the
+synthesis, floorplan, placement and tree stages then found nothing to do,
+and of the finishing stage only its own steps). The lane abstract now keeps a view
 whose content is unchanged (commit 11a129d).
 
 ECO round of run top_19
@@ -156,12 +157,14 @@ Flat setup (func)                    -16.9 ps            -21.1 ps
 Trunk wire below M5 (rules script)   155.46 um           150.62 um
 ===================================  ==================  ==================
 
-The two remaining slew pins were not read further. The flow's report on
+Of the two remaining slew pins, ``_073353_/Y`` is an INVx2 in the spine
+driving one reset limit bit to both ``u_lane0`` and ``u_lane1``, on
+opposite sides of the spine; the other was not read. The flow's report on
 the routed top lists 21 pins over 300 ps, most of them lane fill data
-inputs (777.1 ps on ``u_lane0/fill_data[24]``), which sign-off does not
-count against the bar; the lane view gives 15 fill data inputs 5.6 to
+inputs (777.1 ps on ``u_lane0/fill_data[24]``), which sign-off's slew
+check does not list; the lane view gives 15 fill data inputs 5.6 to
 35.2 fF of pin capacitance, against under 1 fF for a flop input, so the
-lane's own input buffering is the cause to read in the next lane run.
+lane's own input buffering is a cause to read in the next lane run.
 The gaze input paths were not read. The scan shift simulation passes
 through all nine chains. The hand-off views were built, and their
 read-back check fails on 5 Liberty arcs (the gaze ready outputs' clock to
