@@ -49,6 +49,9 @@ export SETUP_SLACK_MARGIN  = 0
 
 export MACRO_PLACEMENT_TCL = $(LDC_ROOT)/flow/lane/macro_place.tcl
 export PDN_TCL             = $(LDC_ROOT)/flow/lane/pdn.tcl
+# Row ends beside a bank without a via stack within half a strap pitch are
+# kept free of cells (flow/lane/post_pdn.tcl).
+export POST_PDN_TCL        = $(LDC_ROOT)/flow/lane/post_pdn.tcl
 # The row halo serves as the banks' pin keep-out, because a placement
 # blockage there would cover the end caps of the channel rows (run lane_02).
 export MACRO_ROWS_HALO_X   = 2.16

@@ -22,9 +22,30 @@ load_design $::env(LDC_ECO_SOURCE)/6_final.odb $::env(LDC_ECO_SOURCE)/6_final.sd
 # when they are read: in a timing session on the database of run top_14's
 # second round, read before it they gave the port paths -27.1 ps, and read
 # after it -16.8 ps, the sign-off figure.
+#
+# The resizer keeps a parasitics source of its own, which read_spef does not
+# set: without one, every net that a repair changes or adds is timed with
+# wire load models, that is without wire (EST-0027 in the log). The rounds
+# of runs top_17 and top_19 read their own slack 30 to 40 ps above their
+# extracted result, and left pins over the slew bar that a timing with
+# wire would have buffered. So the placement's estimate is made the source,
+# and the extraction read over it: nets that a repair touches are then
+# timed with their estimated wire, and every other net with its extraction
+# (worst slack 4.26 ps on the lane of run lane_11 with and without the
+# estimate under the extraction). The global route's estimate is not used:
+# on that lane, repair_design stopped on RSZ-0074 (a net's global route
+# reached 3 of its 4 pins). The estimate comes after every edit of the
+# database and before each read of an extraction, since a repair refuses
+# to start on nets changed after it (EST-0104); the fillers therefore go
+# first.
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(LDC_ROOT)/flow/rules/clock_layers.tcl
+source $::env(LDC_ROOT)/flow/rules/padding.tcl
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   set spef $::env(RESULTS_DIR)/$::env(LDC_ECO_SOURCE)/6_final.spef
   set name LDC_ECO_SPEF_[string toupper $corner]
@@ -61,11 +82,6 @@ proc net_signatures {} {
   }
   return $found
 }
-
-remove_fillers
-source $::env(FASTROUTE_TCL)
-source $::env(LDC_ROOT)/flow/rules/clock_layers.tcl
-source $::env(LDC_ROOT)/flow/rules/padding.tcl
 
 # The round's own slack after its repair read high against the final
 # report of its routed result, with the constraints read in the same order
@@ -221,6 +237,7 @@ proc eco_extract {pass} {
   close $script
   exec [info nameofexecutable] -no_init -exit -threads $::env(NUM_CORES) $base.tcl >@ stdout 2>@ stderr
   file delete $base.odb
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $base.spef
   }
