@@ -28,8 +28,8 @@ The block runs on one core clock ``clk`` of 1.1 GHz (909 ps) and an APB clock
 Lanes 0 and 1 serve eye 0 (the left eye), lanes 2 and 3 serve eye 1. In each
 pair the first lane computes the even output pixels and the second the odd
 ones. The three colors of a pixel issue on three consecutive cycles in the
-order R, G, B, so four lanes give 4.4 Gsamples/s. Two 2400 x 2400 panels at
-120 Hz need 4.15 Gsamples/s, which is 94.3% of that.
+order R, G, B. The four lanes together give 4.4 Gsamples/s. Two 2400 x 2400
+panels at 120 Hz need 4.15 Gsamples/s, which is 94.3% of that.
 
 The planned size is given in the following table.
 
@@ -42,16 +42,16 @@ ldc_top     1          15,000                      2 x fakeram_256x128,
 Total                  127,000                     35
 ==========  =========  ==========================  ===============================
 
-The size of each unit after synthesis, with ``FRAC_W`` at 16, is given in the
-following table. The unit figures come from a hierarchical synthesis with the
-flow's settings, in which every module instance is kept and mapped on its own.
-Its totals exceed those of the flat synthesis that the flow runs by 25,418
+The unit figures below come from a hierarchical synthesis with the settings
+of the flow, in which each module instance is kept and mapped separately.
+Their totals exceed those of the flat synthesis that the flow runs by 25,418
 cells in the lane and 9,441 in the top, because flat synthesis merges and
-optimizes logic across units. A unit's figure therefore shows its share of the
-level, not the cells it adds to the flat netlist. The cell count includes every
-standard cell, flip-flops, buffers, ties and clock gates among them, and no
-macro.
-Without its buffers and ties, the flat top has 63,347 cells.
+optimizes logic across units. The figure of a unit therefore shows its share
+of the level, not the cells it adds to the flat netlist. The cell count
+includes all standard cells (flip-flops, buffers, ties and clock gates among
+them) and no macros. Without its buffers and ties, the flat top has 63,347
+cells. The size of each unit after synthesis, with ``FRAC_W`` at 16, is given
+in the following table.
 
 ==============================  ===============================  ==========  ========  ======
 Unit                            Instance                         Flip-flops  Buffers    Cells
@@ -179,7 +179,7 @@ name these converted values.
 ---------------
 
 For output pixel ``x`` of line ``y`` and color ``c``, the map gives the
-source position ``(XS, YS)`` in Q15.8, signed 24 bits. Every step is exact as
+source position ``(XS, YS)`` in Q15.8, signed 24 bits. All steps are exact as
 written. A multiply-add ``rs(A * B, s) + C`` may be computed as
 ``floor((A * B + C * 2**s + 2**(s-1)) / 2**s)``, which is the same value.
 
@@ -271,8 +271,8 @@ row ``r`` is::
     bank = 2 * (r mod 4) + (W mod 2)
 
 Any four adjacent columns lie in at most two adjacent words, and any four
-adjacent rows in four different row banks, so a footprint needs at most one
-word from each bank and reads in one access.
+adjacent rows in four different row banks. A footprint therefore needs at
+most one word from each bank and reads in one access.
 
 4.2 Segments and slots
 ----------------------
@@ -344,9 +344,9 @@ count, and a header naming slot 14 or 15 is ignored.
 5.1 Planner
 -----------
 
-Each eye has its own fetch unit. Its planner runs ahead of the lanes, one
+Each eye has a separate fetch unit. Its planner runs ahead of the lanes, one
 output line at a time, and evaluates the map of section 3 bit-exactly at
-points of the line, for all three colors, on its own pipelined multiplier.
+points of the line, for all three colors, on a dedicated pipelined multiplier.
 
 For line ``L``, the points are ``x_j = min(j * STEP, OUT_W - 1)`` for
 ``j = 0`` to ``J``, where ``J`` is the first ``j`` with
@@ -387,10 +387,10 @@ frames.
 
 Segments take slots in ring order. A segment waits until its slot is free.
 A slot is free after reset, and is freed when both lanes' progress reports
-(section 8.4) are at or after its release point. Every slot that a progress
-value releases is freed before the next value arrives, because a slot left
-until progress has moved a frame past its release point would compare as not
-released.
+(section 8.4) are at or after its release point. All slots that a progress
+value releases are freed before the next value arrives. This is needed
+because a slot left until progress has moved a frame past its release point
+would compare as not released.
 
 Once a segment holds its slot, the fetch unit sends one AXI burst of six
 beats for each row ``lo`` to ``hi``, at ``BASE + r * STRIDE + 96 sc``. A burst
@@ -404,11 +404,11 @@ of line ``L`` touched, the residency limit becomes ``{frame bit, L, p}`` with
 last interval. The limit never moves backwards. After reset it is
 ``24'hFFFFFF``.
 
-The wrap-around compare orders positions less than a frame apart, so the
-planner must never lead the lanes by a frame. It does not plan an interval,
-and a segment does not take its slot, while the interval's end position
-compares at or before either lane's progress. This matters only for frames
-that need fewer segments than the ring holds.
+The wrap-around compare orders positions only when they lie less than a frame
+apart. The planner must therefore not lead the lanes by a frame. It does not
+plan an interval, and a segment does not take its slot, while the interval's
+end position compares at or before either lane's progress. This matters only
+for frames that need fewer segments than the ring holds.
 
 6 Fitter and calibration
 ========================
@@ -525,7 +525,7 @@ straight to the output register and the skid register stays empty.
 ------------
 
 The stage budget counts from the issue cycle, in which the lane registers the
-raster position. The budget is given in the following table, in which every
+raster position. The budget is given in the following table, in which each
 cycle is one register stage.
 
 ====================================================  ======  ======
@@ -550,14 +550,14 @@ Total                                                         26
 8.2 Issue
 ---------
 
-Each lane steps its own raster counters (line, pair, color) through a frame of
+Each lane steps its raster counters (line, pair, color) through a frame of
 ``OUT_H`` lines of ``OUT_W / 2`` pairs, three colors each. Lane parity 0
 computes pixel ``2k`` of pair ``k`` and parity 1 pixel ``2k + 1``. A sample
 issues when the pair's position is at or before ``res_limit`` and the lane's
 credit count is above zero. The credit count starts at 30, falls by one at
 each issue, and rises by three at each ``credit_return``. The issue decision
-uses only registered inputs, which both lanes of an eye receive alike, so the
-pair issues in lockstep. Nothing stalls after issue.
+uses only registered inputs. Both lanes of an eye receive these inputs alike,
+and the pair therefore issues in lockstep. Nothing stalls after issue.
 
 The first sample of a frame issues only after 16 cycles without an issue, so
 that every sample of the previous frame has passed the last stage that reads
@@ -568,7 +568,7 @@ costs at most 17 cycles per frame.
 ---------------------
 
 The top writes each lane's shadow registers over ``cfg_valid``,
-``cfg_addr`` and ``cfg_data``. The lane copies every shadow register into its
+``cfg_addr`` and ``cfg_data``. The lane copies all shadow registers into its
 working set at the first issue of each frame (line 0, pair 0, color R), so
 that the whole frame uses one configuration. The addresses of the shadow
 registers are given in the following table.
@@ -612,15 +612,15 @@ start it copies the committed configuration from the register bank (section
 9.3), runs the fitter for both eyes, writes the coefficients and configuration
 to the lanes and the planners, and then plans the frame's lines. The fit is
 skipped while a calibration-table load is open, and the coefficients of the
-last fit then stay in the lanes and planners. After a core reset there is no
-earlier fit, so the first frame always fits. A frame start waits until both
-planners have planned the previous frame's last line, the fetch units are
-idle, and every lane has issued the previous frame's first sample, so that no
-lane's shadow registers are rewritten before it has adopted them. The frame
+last fit then stay in the lanes and planners. The first frame after a core
+reset always fits, because there is no earlier fit. A frame start waits until
+both planners have planned the previous frame's last line, the fetch units
+are idle, and each lane has issued the previous frame's first sample, so that
+no lane's shadow registers are rewritten before it has adopted them. The frame
 boundary is therefore common to both eyes. An eye whose ``pixE_ready`` holds
-it back keeps its own lanes on the current frame's coefficients, because the
-new ones wait in the shadow registers, and the other eye waits at its frame
-end until both fetch units have finished. When ``CTRL.ENABLE`` is clear at a
+it back keeps its lanes on the current frame's coefficients, because the new
+ones wait in the shadow registers. The other eye waits at its frame end until
+both fetch units have finished. When ``CTRL.ENABLE`` is clear at a
 frame start, the core stays idle.
 
 9.3 Handshakes
@@ -628,27 +628,26 @@ frame start, the core stays idle.
 
 The configuration handshake copies a snapshot of the register bank into the
 core at each frame start. The snapshot is renewed from the bank only when the
-copy finds ``CTRL.COMMIT`` set, and ``COMMIT`` is then cleared, so a write
-during a frame takes effect at the first frame start after the next commit.
+copy finds ``CTRL.COMMIT`` set, and ``COMMIT`` is then cleared. A write during
+a frame therefore takes effect at the first frame start after the next commit.
 The handshake also tells the core whether a fit may run. A fit may run unless
 a calibration-table write has come since the last committed copy. The status
 handshake copies the core's flags and counters into the register bank
 continuously. The table handshake carries one calibration-table access from
 APB to the core, which performs it when the fitter is idle.
 
-The snapshot changes only at the ``pclk`` edge of the take, one cycle ahead
-of the acknowledge. ``presetn`` clears the snapshot and the acknowledge at the
-same edge, so the snapshot holds for at least one ``pclk`` period after the
-acknowledge rises. The core takes it one cycle after its synchronized
-acknowledge rises, at most four ``clk`` cycles after the acknowledge, which
-is well inside one ``pclk`` period of 10 ns. A ``presetn`` during a copy
-therefore lets the core take the whole snapshot or, when the acknowledge
-falls first, abandon the copy without a frame start. The same holds for the
-table handshake, whose address and data the core captures in the cycle of its
-take. These arguments need a ``pclk`` period of at least five ``clk``
-periods. After its own reset, each side of a handshake waits to see the other
-side idle before it starts, so a stale acknowledge is never taken for a new
-one.
+The snapshot changes only at the ``pclk`` edge of the take, one cycle ahead of
+the acknowledge. Because ``presetn`` clears the snapshot and the acknowledge
+at the same edge, the snapshot holds for at least one ``pclk`` period after
+the acknowledge rises. The core takes it one cycle after its synchronized
+acknowledge rises, at most four ``clk`` cycles after the acknowledge, which is
+well inside one ``pclk`` period of 10 ns. A ``presetn`` during a copy
+therefore lets the core take the whole snapshot or, when the acknowledge falls
+first, abandon the copy without a frame start. The same holds for the table
+handshake, whose address and data the core captures in the cycle of its take.
+These arguments need a ``pclk`` period of at least five ``clk`` periods. After
+its reset, each side of a handshake waits to see the other side idle before it
+starts. This prevents a stale acknowledge from being taken for a new one.
 
 9.4 Resets
 ----------
@@ -657,14 +656,14 @@ one.
 of each handshake. ``m_axi_arvalid``, ``m_axi_rready``, ``gazeE_ready`` and
 ``pixE_valid`` are low from the moment ``rst_n`` falls, without a clock,
 because each is gated by the reset synchronizer's output, which asserts
-asynchronously. Bursts outstanding at that moment are dropped, so the AXI
-interconnect must be reset with the core. The register bank keeps its values,
-and the calibration table keeps its contents. A calibration-table access while
-the core is in reset completes with ``apb_pslverr`` and no effect. The core's
-side of the table handshake keeps its ready level low after its reset until
-it has seen the request fall, so an access that was waiting when ``rst_n``
-pulsed ends with ``apb_pslverr`` however short the pulse, even when no
-``pclk`` edge fell inside it.
+asynchronously. Bursts outstanding at that moment are dropped, and the AXI
+interconnect must therefore be reset with the core. The register bank keeps
+its values, and the calibration table keeps its contents. A calibration-table
+access while the core is in reset completes with ``apb_pslverr`` and no
+effect. After its reset, the core side of the table handshake keeps its ready
+level low until it has seen the request fall. An access that was waiting when
+``rst_n`` pulsed therefore ends with ``apb_pslverr`` however short the pulse,
+even when no ``pclk`` edge fell inside it.
 
 ``presetn`` resets only the register bank and its side of each handshake.
 The core finishes the current frame on its copied configuration, and then
@@ -676,9 +675,9 @@ The top synchronizes ``rst_n`` once, beside its port at the spine's north
 end, and registers one copy of the synchronized reset for each region of the
 spine and one for each lane, so that no reset net spans the spine within a
 cycle. The handshakes' core sides and the enable synchronizer clear on the
-synchronizer's output itself. Every other flip-flop uses a synchronous reset,
-so every one except the synchronizers can be a scan flop. The following table
-gives the units that each copy resets.
+synchronizer's output itself. All other flip-flops use a synchronous reset,
+and all flip-flops except the synchronizers can therefore be scan flops. The
+following table gives the units that each copy resets.
 
 ==============  ===========================================================
 Copy            Units
@@ -691,17 +690,17 @@ south           both merges
 lane (four)     the lane's ``rst_n`` pin
 ==============  ===========================================================
 
-Every copy releases one cycle after the synchronizer, so the lanes and the
-units leave reset in the same cycle.
+Each copy releases one cycle after the synchronizer. The lanes and the units
+therefore leave reset in the same cycle.
 
 9.5 Clock gates and scan
 ------------------------
 
 Clock gates are ``ICGx1`` cells behind ``ldc_clock_gate``, with the test
 enable on ``scan_en``. They gate the lane's coefficient and configuration
-registers, the fitter and the APB register bank. Each gate's functional enable
-includes its domain's reset, so a gated register reaches its reset value while
-its own enable is low. The lane's main pipeline is not gated.
+registers, the fitter and the APB register bank. The functional enable of
+each gate includes the reset of its domain. A gated register therefore reaches
+its reset value while its enable is low. The lane's main pipeline is not gated.
 
 Each lane has four scan chains on ``clk``. The top has eight ``clk`` chains,
 each a top segment followed by two lane chains, and one ``pclk`` chain. No
@@ -716,8 +715,8 @@ chain ends on a synchronizer's first stage.
 The lane is a rectangle of aspect 1.5:1, wider than tall, with a utilization
 (standard cells, taps and macros over the core area) of 52% in the routed
 database. Its ports lie on the east edge, which faces the spine in the placed
-orientation R0. Cell area grows by 8% to 24% from the scan netlist to
-routing, so the outline is sized from the synthesized area times 1.16, and is
+orientation R0. Because cell area grows by 8% to 24% from the scan netlist to
+routing, the outline is sized from the synthesized area times 1.16 and is
 corrected after the first routed run.
 
 The eight banks stand in the west half as two groups of four. Each group is
@@ -741,7 +740,8 @@ it and the nearest M5 strap.
 The four lanes stand 2 x 2 around a vertical spine, with ``u_lane0`` in the
 north-west, ``u_lane1`` in the north-east, ``u_lane2`` in the south-west and
 ``u_lane3`` in the south-east.
-The east lanes are mirrored (MY), so every lane's port edge faces the spine.
+The east lanes are mirrored (MY), and the port edge of each lane faces the
+spine.
 No channel between lanes, or between a lane and the die edge, is wider than
 12 um.
 
@@ -766,8 +766,8 @@ chip routing that crosses the block, power stubs included.
 The flat clock tree holds 100 ps of skew and 600 ps of insertion delay from
 the ``clk`` port to every register and macro pin, lanes included. The lane
 tree is planned at about 280 ps. The top builds its tree to the four lane
-clock pins first, and then delays its own registers to match a lane
-register's arrival. Every clock net above the leaf buffers routes on M5 or
+clock pins first, and then delays its registers to match the arrival at a
+lane register. All clock nets above the leaf buffers route on M5 or
 higher (M5 and M6 in a lane, M5 to M7 at the top).
 
 The static IR drop limit of 3% per rail is shared as 0.5% inside a lane (fed
@@ -822,13 +822,13 @@ keeps issue running at one sample per cycle while ``pixE_ready`` is high.
 A mid-frame line of 2,400 output pixels from a 1,152-pixel-wide buffer needs
 48 segments of 5 rows, the 4 footprint rows and one row of margin. The scan
 line rises by less than a row over a segment there, and the color spread is
-horizontal. Each row is 96 bytes, so an eye needs 23,040 bytes per line of
-3,600 cycles, 6.4 bytes per cycle, and both eyes 12.8 bytes per cycle. A sixth
+horizontal. With 96 bytes per row, an eye needs 23,040 bytes per line of 3,600
+cycles (6.4 bytes per cycle), and both eyes need 12.8 bytes per cycle. A sixth
 row on some segments raises this to 14 bytes per cycle. The AXI port gives 16
-bytes per cycle, so the mid-frame load is 80% to 88% of the port.
+bytes per cycle, and the mid-frame load is therefore 80% to 88% of the port.
 
 Away from mid-frame the scan line is steeper in the source, and a segment
-needs up to 10 rows. Every line fetches its rows again, so the port then
+needs up to 10 rows. Because each line fetches its rows again, the port then
 limits issue. The following table gives, for square eye buffers framed like
 the nominal lens (SCALE and the source center scaled with the width), the
 fetch of one eye on the worst line of the frame and the issue that the port
@@ -855,8 +855,8 @@ segments as well. On the steepest lines from 768 x 768 buffers, with
 segments of up to 12 rows, each lane needs about 1.02 fill words per cycle
 against one, and the bench measures 61.1% there. The 1,152 x 1,152 buffers
 of the sustained workload are served at the full rate in the middle of the
-frame alone, so the block does not yet meet a full frame at 120 Hz with this
-lens. Reusing rows from one line to the next would remove both limits and
+frame alone. The block therefore does not yet meet a full frame at 120 Hz with
+this lens. Reusing rows from one line to the next would remove both limits and
 is not built.
 
 11.3 Fill writes
@@ -865,17 +865,17 @@ is not built.
 The same line needs 48 x 5 x 12 = 2,880 words in each lane, 0.80 words per
 cycle, or 0.10 words per cycle and bank. About half of all footprints lie in
 one word and leave four banks free, in runs of about 9 cycles between busy
-runs of about 28, so a bank is free in about 25% of cycles.
+runs of about 28. A bank is therefore free in about 25% of cycles.
 
-The load is not even across banks. A segment of five rows puts rows ``lo``
-and ``lo + 4`` into one row bank, which then takes 576 words per line, or
-0.152 words per cycle at 95% issue. With about 101 free runs per line, that
-bank needs about 5.7 words per run. A credit returns to the broadcaster seven
-register stages after its write, so in a run of 9 cycles a bank writes at most
-its four queued words and two more. The hot bank's need is therefore about
-95% of what four-entry queues can carry, and the sustained workload measures
-95.4%. A fifth entry per queue raised it to 99.97% in a trial, at 544 more
-flip-flops per lane. The design keeps four entries.
+The load is not even across banks. A segment of five rows puts rows ``lo`` and
+``lo + 4`` into one row bank, which then takes 576 words per line, or 0.152
+words per cycle at 95% issue. With about 101 free runs per line, that bank
+needs about 5.7 words per run. Because a credit returns to the broadcaster
+seven register stages after its write, a bank writes at most its four queued
+words and two more in a run of 9 cycles. The hot bank's need is therefore
+about 95% of what four-entry queues can carry, and the sustained workload
+measures 95.4%. A fifth entry per queue raised it to 99.97% in a trial, at 544
+more flip-flops per lane. The design keeps four entries.
 
 11.4 Staging
 ------------
@@ -921,7 +921,7 @@ The sustained workload runs 16 consecutive mid-frame lines (1,192 to 1,207)
 of 2,400 output pixels from 1,152 x 1,152 eye buffers with the nominal lens,
 both eyes, ``pixE_ready`` high and an AXI port at full bandwidth. Since the
 map depends on ``y`` only through ``16 y - CY``, a frame of 16 lines with
-``CY`` lowered by 1,192 x 16 (to 120) gives exactly those lines. Its issue
+``CY`` lowered by 1,192 x 16 (to 120) gives the same lines. Its issue
 rate, measured at the pixel ports as samples per lane cycle from the first
 beat of its first line to the last beat of its last line, must be at least
 95%, and its latency at most 28 cycles. The second workload runs lines 0 to
