@@ -57,9 +57,11 @@ scan_out                out    9     chain outputs
 ===========
 
 The registers are 32 bits wide, at byte addresses on ``apb_paddr``. Bits not
-listed read as 0 and ignore writes. Configuration registers are copied into
-the core at each frame start. Status registers are snapshots, renewed by the
-status handshake a few ``pclk`` cycles apart.
+listed read as 0 and ignore writes. Offsets between 0x7F0 and 0x7FF, and all
+others not listed, read as 0 and ignore writes without an error.
+Configuration registers are copied into the core at each frame start. Status
+registers are snapshots, renewed by the status handshake a few ``pclk`` cycles
+apart. The register map is given in the following table.
 
 ======  ===========  ====  ===========================================  =========
 Offset  Name         Type  Fields                                       Reset
@@ -94,26 +96,28 @@ The configuration registers (0x010 to 0x038) reach the core only through a
 commit. Writing 1 to ``CTRL.COMMIT`` asks for them, and the next frame start
 copies all of them at once and clears the bit, which reads 1 until then.
 Writing 0 to it has no effect. A frame start that finds ``COMMIT`` clear
-keeps the previous copy, so a frame never runs on half of a multi-register
-update such as a 40-bit base. After ``presetn`` the copy offered holds the
-reset values until the first commit. A core reset keeps the register bank,
-so the first frame after it takes the last committed values.
+keeps the previous copy. This prevents a frame from running on half of a
+multi-register update, such as a 40-bit base. After ``presetn`` the copy
+offered holds the reset values until the first commit. Because a core reset
+keeps the register bank, the first frame after it takes the last committed
+values.
 
-A write to the calibration window opens a table load, shown in
-``STATUS[10]``, and the next commit closes it. While a load is open, a frame
-start skips the fit and the lanes keep the coefficients of the last fit, so
-a frame never mixes two calibrations. The first frame after a core reset has
-no earlier fit and always fits. Software therefore writes the whole table
-and then sets ``COMMIT``, usually together with ``ENABLE``.
+A write to the calibration window opens a table load, shown in ``STATUS[10]``,
+and the next commit closes it. While a load is open, a frame start skips the
+fit and the lanes keep the coefficients of the last fit. A frame therefore
+does not mix two calibrations. The first frame after a core reset has no
+earlier fit and always fits. Software therefore writes the whole table and
+then sets ``COMMIT``, usually together with ``ENABLE``.
 
 SRC_W must be a multiple of 24, OUT_W must be even, and STEP must be even and
-at least 2. Each line fetches its source rows again over the AXI port and
-sends them again to the lanes, so the sustained rate depends on the buffer
-size and the lens. With the nominal lens of the specification, the full
-rate is reached only where the scan line is flat, near mid-frame. On the
-steepest lines the issue rate falls to 61% with 768 x 768 buffers (measured)
-and the port alone allows 62% with 1,152 x 1,152 buffers. Offsets between 0x7F0 and 0x7FF, and all others not listed, read
-as 0 and ignore writes without an error.
+at least 2.
+
+Because each line fetches its source rows again over the AXI port and sends
+them again to the lanes, the sustained rate depends on the buffer size and the
+lens. With the nominal lens of the specification, the full rate is reached
+only where the scan line is flat, near mid-frame. On the steepest lines the
+issue rate falls to 61% with 768 x 768 buffers (measured), and the port alone
+allows 62% with 1,152 x 1,152 buffers.
 
 ``LAT_MAX`` is measured by the block itself. For each eye, the latency monitor
 starts on an R sample issued by the even lane when it is idle, and stops when
@@ -131,7 +135,7 @@ with ``apb_pslverr`` low. An access to the calibration window (0x400 to
 0x7EF) is carried to the core by the table handshake and completes when the
 core has performed it, with ``apb_pready`` low until then. While the core is
 in reset, such an access completes with ``apb_pslverr`` high and has no
-effect; a write is lost and a read returns 0. ``apb_pready`` stays low until
+effect. A write is lost, and a read returns 0. ``apb_pready`` stays low until
 the synchronized ``presetn`` has released the register bank.
 
 3.2 Gaze
@@ -146,8 +150,8 @@ queued.
 
 A beat is transferred in a cycle with ``pixE_valid`` and ``pixE_ready`` high.
 While ``pixE_valid`` is high and ``pixE_ready`` low, the beat and its flags
-hold. ``pixE_ready`` may stay low for any time; the block then stops issuing
-that eye's samples and loses nothing.
+hold. ``pixE_ready`` may stay low for any time. The block then stops issuing
+the samples of that eye and loses nothing.
 
 3.4 AXI
 -------
@@ -158,10 +162,10 @@ the two IDs interleaved at any beat. ``m_axi_rlast`` is not used to count
 beats, which the block counts itself. An address with bits 3:0 set is never
 issued.
 
-4 Requests that meet
-====================
+4 Simultaneous requests
+=======================
 
-The following cases name every resource that two requests can reach in the
+The following table lists each resource that two requests can reach in the
 same cycle, and the outcome.
 
 ============================  =================================================
@@ -172,7 +176,7 @@ fitter is running             the fitter's pass has ended, and is then
                               performed. The fitter's pass uses the table as
                               it was at its start.
 APB table write and read of   Accesses are performed one at a time in APB
-one word                      order; a read after a write returns the new
+one word                      order. A read after a write returns the new
                               weight.
 APB register write during a   The write takes effect at the first frame start
 frame                         after ``COMMIT`` is set.
@@ -198,17 +202,17 @@ table access                  ``apb_pslverr`` and no effect, however short
                               performed completes normally, a read with its
                               data. The next access is served normally.
 APB write to CTRL in the      Taken at the copy only if its synchronized value
-cycles of a copy              has arrived; otherwise at the next frame start.
+cycles of a copy              has arrived, otherwise at the next frame start.
 Fill write and footprint      The read always wins. The write waits in the
 read in one bank              bank's queue of four and is performed in the
                               next cycle in which the bank is not read.
 Two fill writes in one bank   Each bank has one queue, filled in broadcast
                               order.
-Returning AXI beat and        The beat is written; the broadcaster's read
+Returning AXI beat and        The beat is written. The broadcaster's read
 broadcaster read in one       takes the next free cycle.
 staging buffer
 Gaze sample accepted in the   The fitter uses the sample held before that
-cycle of the fitter's         cycle; the new sample applies at the next frame
+cycle of the fitter's         cycle. The new sample applies at the next frame
 snapshot                      start.
 Two gaze samples before a     Only the later one is used.
 snapshot
