@@ -15,9 +15,8 @@ Rumur checker. ``make -C model`` runs every configuration below, checks that
 the reference vectors match their generator, and fails on any error, time-out
 or missing tool. ``make -C model broken`` runs each model with one rule
 deliberately wrong and passes only when the expected check fails, printing the
-counterexample. Each run is limited to 300 s on four
-threads. The fill path's throughput is studied separately with a cycle model
-(section 5).
+counterexample. Each run is limited to 300 s on four threads. The fill path's
+throughput is studied separately with a cycle model (section 5).
 
 1.1 Message model
 -----------------
@@ -25,7 +24,7 @@ threads. The fill path's throughput is studied separately with a cycle model
 ``ldc_slot_msg.m`` holds one eye's fetch unit (planner, slot ring, staging
 areas, residency limit and slot release), the AXI read channel with bursts of
 ID 0 and interfering beats of ID 1, the broadcaster, and both lanes with their
-slot tables, word counters and one fill queue entry per bank. Every step is
+slot tables, word counters and one fill queue entry per bank. Each step is
 one message or one action of one unit, taken in any order. A message that its
 receiver does not expect is an error: a beat with no burst outstanding, a
 fill word for a slot with no header or another segment, a bank write for a
@@ -103,14 +102,14 @@ segment in the message model and per bank in the pipeline model. The message
 model leaves out beats within a burst, rows beyond one or two bursts per
 segment (a split row is two bursts), error responses, word addresses, pairs
 outside the eye buffer and the wait of a frame start. Both lanes issue and
-read in lockstep, so one read position and one progress value stand for both,
-while their fill writes and acknowledges are separate. The pipeline model
-shrinks the eight banks to the two word banks, because a footprint enables the
-four row banks of a word bank together, so the four queues of a word bank
-become one. Its pipeline has two stages from issue to cache read instead of
-fourteen, each segment serves one pair, and the other lane and the AXI port
-appear only as free inputs. Neither model covers the fitter, the configuration
-copy or the shadow registers.
+read in lockstep. One read position and one progress value therefore stand for
+both, while their fill writes and acknowledges are separate. The pipeline
+model shrinks the eight banks to the two word banks. A footprint enables the
+four row banks of a word bank together, and the four queues of a word bank
+therefore become one. Its pipeline has two stages from issue to cache read
+instead of fourteen, each segment serves one pair, and the other lane and the
+AXI port appear only as free inputs. Neither model covers the fitter, the
+configuration copy or the shadow registers.
 
 2 Runs
 ======
@@ -146,14 +145,14 @@ rules, found as counterexamples against the specification as written. The
 others confirm or make exact what the specification states.
 
 1. **Planner lead below one frame.** The wrap-around compare orders two
-   positions only when they lie less than a frame apart. For full-size
-   frames the ring keeps the planner within 14 segments, less than a line.
-   A frame that needs fewer segments than the ring holds lets the planner run
-   a frame or more ahead, and a release point a frame ahead compares at or
-   before the lanes' progress, so its slot is freed at once. The planner
-   therefore does not plan an interval, and a segment does not take its
-   slot, while the interval's end position compares at or before either
-   lane's progress. The wait ends as the lanes move on.
+   positions only when they lie less than a frame apart. For full-size frames
+   the ring keeps the planner within 14 segments, less than a line. A frame
+   that needs fewer segments than the ring holds lets the planner run a frame
+   or more ahead. A release point a frame ahead compares at or before the
+   progress of the lanes, and its slot is then freed at once. The planner
+   therefore does not plan an interval, and a segment does not take its slot,
+   while the interval's end position compares at or before either lane's
+   progress. The wait ends as the lanes move on.
 
 2. **Slot table entries end with their line.** An entry stays valid until
    the slot's next header (section 4.3). When a frame needs fewer than seven
@@ -178,9 +177,9 @@ others confirm or make exact what the specification states.
 
 5. **Limit in closing order.** The limit is the pair before the first pair of
    the oldest segment, in closing order, that both lanes have not yet
-   acknowledged, and never beyond the last planned interval. The lanes'
-   fills complete in different orders, so the acknowledges of later
-   segments are held per slot until the older ones arrive.
+   acknowledged, and never beyond the last planned interval. Because the
+   fills of the two lanes complete in different orders, the acknowledges of
+   later segments are held per slot until the older ones arrive.
 
 6. **Progress after the cache read.** Progress follows the B sample past the
    cache read (section 8.4). A report taken at issue frees a slot up to 14
@@ -192,7 +191,7 @@ others confirm or make exact what the specification states.
    is written, and never while a sample between lookup and read uses the
    slot.
 
-8. **AXI bookkeeping.** The fetch unit matches ID 0 beats to its own list of
+8. **AXI bookkeeping.** The fetch unit matches ID 0 beats to its list of
    outstanding bursts in request order, with a split row counted as two
    bursts, and beats of ID 1 never touch it. It relies on the interconnect
    keeping one ID in order and on nothing else.
@@ -242,12 +241,12 @@ after 18 steps. Run 7 is a fault of the interconnect, not of the design, and
 shows only that the order check works. Run 8 needs no bench case, since the
 ring size is fixed.
 
-Each other counterexample is replayed at the ports of ``ldc_top`` by a case of
-the top-level testbench (``model_cases``), listed below. Every case compares
-every beat of ``pix0_data`` and ``pix1_data`` with the reference model
-(``model/ldc_ref.py``), requires STATUS bits 2 and 3 (row clamp, segment
-miss) to match the model's flags, and requires the pixel streams to keep
-moving.
+Each of the other counterexamples is replayed at the ports of ``ldc_top`` by
+a case of the top-level testbench (``model_cases``), as listed below. Each
+case compares all beats of ``pix0_data`` and ``pix1_data`` with the reference
+model (``model/ldc_ref.py``) and requires STATUS bits 2 and 3 (row clamp,
+segment miss) to match the flags of the model. It also requires the pixel
+streams to keep moving.
 
 4.1 Line end with the planner ahead (rows 1 and 2)
 --------------------------------------------------
@@ -343,9 +342,9 @@ group read under way, and no complete segment. The command
 runs of the Likasite-LDC Specification, section 11.3. It runs the design as
 built (``--design built``), with four-entry queues, two group buffers and rows
 read two row banks at a time. It also runs a candidate fix (``--design fix``)
-that is not in the RTL (Likasite-LDC Design Review, section 3, rows R23 to
-R33), with six-entry queues, eight group buffers taken oldest first and rows
-0, 2, 1, 3 of each block of four. The command takes about 45 s.
+with six-entry queues, eight group buffers taken oldest first and rows 0, 2,
+1, 3 of each block of four. The candidate is not in the RTL (Likasite-LDC
+Design Review, section 3, rows R23 to R33). The command takes about 45 s.
 
 The two eyes settle in one of two regimes, depending on how late eye 1 starts.
 Either their beats alternate on the AXI port, or each eye's segment arrives as
@@ -372,9 +371,9 @@ Issue rate, both eyes                  61.12%            95.95%
 Issue rate, bench                      61.14%            95.95%
 =====================================  ================  =================
 
-The broadcast is counted until both eyes have finished, so in the run of the
-design as built, where eye 1 finishes last, its rows exceed eye 0's window by
-7.2 cycles per line.
+The broadcast is counted until both eyes have finished. In the run of the
+design as built, eye 1 finishes last, and the broadcast rows therefore exceed
+the issue window of eye 0 by 7.2 cycles per line.
 
 In the other regime the design as built issues at 69.32% and the candidate at
 95.27%. The sustained workload gives 95.37% and 82.04% as built (bench 95.29%)
