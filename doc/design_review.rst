@@ -238,21 +238,21 @@ R33   The new order feeds one row bank twice  minor     Accepted. The candidate'
       9 to 21 such pairs in 60 segments.                the model gives 99.89% to 99.99%.
 ====  ======================================  ========  ======================================  ==============================
 
-The following cases held. Both lanes' credit counters start at
+The following cases held. The credit counters of both lanes start at
 ``QUEUE_DEPTH``, a word goes only against a credit from both lanes, and the
-queue pointers wrap at six, so no queue overflows. The age matrix is a strict
-order of the eight groups from reset, with group 0 the oldest, and after
-every group read. A reference kept apart from the design agreed with it in
-every cycle of eight ``broadcaster_tb`` seeds, and every segment of those
-runs was read in the stated row order. The lane acknowledges a slot on its
-count of written words, so neither the row order nor interleaved segments
-reach the tap rules, and a slot is reused only after both lanes'
-acknowledges. A two-cycle core reset in mid-segment was traced by reading.
-The region copies reset the broadcaster and the spine registers a cycle
-before the lanes' registers, and the synchronizer holds its output low over
-two edges, so no word or credit from before the reset outlives it. No clock
-gate is added, and each new flip-flop has a synchronous reset or none, so
-the scan rules hold.
+queue pointers wrap at six. No queue therefore overflows. The age matrix is a
+strict order of the eight groups from reset, with group 0 the oldest, and
+after each group read. A reference kept apart from the design agreed with it
+in each cycle of eight ``broadcaster_tb`` seeds, and all segments of those
+runs were read in the stated row order. The lane acknowledges a slot on its
+count of written words. Neither the row order nor interleaved segments
+therefore reach the tap rules, and a slot is reused only after the
+acknowledges of both lanes. A two-cycle core reset in mid-segment was traced
+by reading. The region copies reset the broadcaster and the spine registers a
+cycle before the registers of the lanes, and the synchronizer holds its output
+low over two edges. No word or credit from before the reset outlives it. No
+clock gate is added, and each new flip-flop has a synchronous reset or none.
+The scan rules therefore hold.
 
 The runs behind this review are given in the following table. Copies of the
 benches were run outside the repository and are not kept.
@@ -281,10 +281,20 @@ and no layout run was made.
 4 Cases that held
 =================
 
-Word packing, the bank map for footprints across two words or two segments,
-slot geometry (18 words per bank, 14 slots), the three-beat to six-word
-conversion, the 60-bit beat, the 252-word calibration table, the stage sum,
-interleaved AXI IDs and 4 KB splits, pixel ready held low, a half-built beat
-at reset, scan shift with synchronous resets and test-enabled gates, the banks
-in the lane's west half, the spine's area, the tracks of the 12 um channel for
-gaze and APB, and the macro read cycle were worked through and held.
+The following items were worked through and held:
+
+* word packing
+* the bank map for footprints across two words or two segments
+* slot geometry (18 words per bank, 14 slots)
+* the three-beat to six-word conversion
+* the 60-bit beat
+* the 252-word calibration table
+* the stage sum
+* interleaved AXI IDs and 4 KB splits
+* pixel ready held low
+* a half-built beat at reset
+* scan shift with synchronous resets and test-enabled gates
+* the banks in the lane's west half
+* the spine's area
+* the tracks of the 12 um channel for gaze and APB
+* the macro read cycle
