@@ -3,9 +3,9 @@
 # ============================================================================
 
 LDC_ROOT     := $(abspath .)
-# Each level's flow runs alone on the machine from runs lane_10 and top_17 on
-# (detailed routing took 75 to 90 minutes on 8 threads). A result repeats
-# only at the same count.
+# Each level's flow has had the machine to itself since runs lane_10 and
+# top_17 (detailed routing took 75 to 90 minutes on 8 threads). A result
+# repeats only at the same thread count.
 FLOW_THREADS := 14
 OPENROAD     ?= openroad
 PYTHON       ?= python3

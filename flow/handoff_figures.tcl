@@ -2,22 +2,22 @@
 # handoff_figures.tcl : integration note figures of the routed top
 # ============================================================================
 
-# Run through ORFS 'run' for one corner, as handoff_sdc.tcl is, on the routed
-# database with that corner's hand-off SPEF and the project's functional
-# constraints. It writes LDC_FIGURES_OUT, one figure a line, which the
-# integration notes quote: clock arrivals by group at the corner and, at SS,
-# the outline, the pins by interface, edge and layer, and the straps.
+# Routed top at one corner
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LDC_SOURCE)
 read_spef $::env(LDC_SPEF)
 
+# Sign-off functional constraints
 unset -nocomplain ::env(LDC_FLOW)
 set ::clock_tree_built 1
 read_sdc $::env(LDC_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
 set_propagated_clock [all_clocks]
+
+# Read again, because set_load reaches annotated port nets only on a new read
 read_spef $::env(LDC_SPEF)
 
+# Figures file
 set out [open $::env(LDC_FIGURES_OUT) w]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +28,7 @@ proc um {value} {
 # ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
-# Late rise arrival at each clock pin, in ps from the clock pin; a pin
+# Late rise arrival at each clock pin, in ps from the clock pin. A pin
 # without one ends the run, so that no group is quoted short.
 proc late {pin} {
   set value [get_property $pin arrival_max_rise]

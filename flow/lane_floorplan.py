@@ -2,11 +2,7 @@
 # lane_floorplan.py : lane outline and bank placement
 # ============================================================================
 
-"""Run as: openroad -python -exit flow/lane_floorplan.py SYNTH_ODB OUT_DIR
-
-Writes floorplan.mk (DIE_AREA, CORE_AREA) for the flow, macros.tcl for the
-macro placement hook and floorplan.json with the numbers used.
-"""
+"""Run as: openroad -python -exit flow/lane_floorplan.py SYNTH_ODB OUT_DIR"""
 
 import json
 import math

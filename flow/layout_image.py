@@ -2,12 +2,7 @@
 # layout_image.py : small PNG of a placed database
 # ============================================================================
 
-"""Run as: PYTHON_EXE flow/layout_image.py JSON PNG
-
-Draws the rectangles that layout_shapes.py wrote through KLayout, 900
-pixels wide: cells coloured by hierarchy, macros with their pin edges,
-blockages and ports.
-"""
+"""Run as: PYTHON_EXE flow/layout_image.py JSON PNG"""
 
 import json
 import sys

@@ -2,11 +2,7 @@
 # layout_shapes.py : rectangles of a placed database for its picture
 # ============================================================================
 
-"""Run as: openroad -python -exit flow/layout_shapes.py ODB JSON
-
-Writes the die, core, macros with their pin edges, blockages, ports and
-every standard cell, the cells grouped by their first level of hierarchy.
-"""
+"""Run as: openroad -python -exit flow/layout_shapes.py ODB JSON"""
 
 import json
 import sys

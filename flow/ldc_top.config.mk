@@ -13,8 +13,9 @@ LANE_VIEWS              = $(LDC_ROOT)/build/flow/ldc_lane/views
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# The lanes are hardened blocks: their Liberty makes them black boxes. The
-# tile cache macro is listed too, because its wrapper is among the sources.
+# The lanes are hardened blocks and enter as black boxes through their
+# Liberty. The tile cache macro is listed too, because its wrapper is among
+# the sources.
 export VERILOG_FILES      = $(TOP_RTL)
 export SDC_FILE           = $(LDC_ROOT)/constraints/ldc_top_func.sdc
 export LDC_SDC            = $(SDC_FILE)
@@ -96,12 +97,12 @@ export POST_PDN_TCL        = $(LDC_ROOT)/flow/top/post_pdn.tcl
 export PLACE_DENSITY       = 0.55
 export GPL_TIMING_DRIVEN   = 0
 export PRE_IO_PLACEMENT_TCL = $(LDC_ROOT)/flow/top/pins.tcl
-# Gaze, APB and their clock and reset, 151 pins, share the 10.8 um channel
+# Gaze, APB and their clock and reset (151 pins) share the 10.8 um channel
 # between lanes 0 and 2, so the west edge uses M4 and M6. Pins stand two
-# tracks apart: at one track, detailed routing left the pclk pin's M6 shape
-# 32 nm from both neighbours over the pin's 0.227 um length (two spacing
-# errors in run top_09, whose cause inside the rule was not read further);
-# 225 M4 and 168 M6 tracks give 196 places at two tracks.
+# tracks apart, which leaves 196 places on 225 M4 and 168 M6 tracks. At one
+# track, detailed routing left the pclk pin's M6 shape 32 nm from both
+# neighbours over the pin's 0.227 um length (two spacing errors in run
+# top_09, whose cause inside the rule was not read further).
 export IO_PLACER_H         = M4 M6
 export IO_PLACER_V         = M5
 export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks
@@ -115,11 +116,13 @@ export PRE_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/rules/legalize_hook.tcl
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL         = $(LDC_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# With the builder's own choice (20 sinks within 50 um), the leaf buffers of
-# run top_10 took 44 to 115 ps, most of the top registers' 120 ps spread.
-# Macro pins go in pairs at most 80 um apart (the lane pins stand 75 um
-# apart across the spine), in place of fours across 432 um, whose lane pins
-# arrived 24 ps apart.
+# Leaf clusters hold up to 12 sinks within 25 um, because with the builder's
+# own choice (20 sinks within 50 um) the leaf buffers of run top_10 took 44
+# to 115 ps, most of the top registers' 120 ps spread. Macro pins go in
+# pairs at most 80 um apart (the lane pins stand 75 um apart across the
+# spine), in place of fours across 432 um, whose lane pins arrived 24 ps
+# apart.
+#
 # Without obstruction awareness the builder leaves its branch buffers where
 # the tree wants them and legalization moves them off the staging buffers.
 # With it, the branch buffers of the north end stood south of those

@@ -16,9 +16,9 @@ LDC_VARS_ldc_top = TOP_RTL="$(TOP_RTL)"
 # would take the slow clock-to-output and hide hold at the top. The routed
 # SDC loses its set_driving_cell lines, because write_timing_model counts a
 # port's driver into every arc (up to 52 ps on the fill data inputs' setup
-# and hold). A view whose content is unchanged keeps its file and time,
-# because ORFS redoes the top from synthesis for a newer lane Liberty, as
-# it did after run top_19's detailed routing.
+# and hold). An unchanged view keeps its file and time, because ORFS redoes
+# the top from synthesis for a newer lane Liberty, as it did after run
+# top_19's detailed routing.
 LANE_ABSTRACT_STAGE ?= 6_final
 LANE_VIEW_VARIANT   ?= base
 LANE_VIEWS := $(LANE_BUILD)/views
@@ -102,12 +102,12 @@ top-final: top-route
 TOP_ECO_FROM    ?= base
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_SPEF    ?=
-# The top's round aims 30 ps past met: its own slack read 20 to 36 ps high
-# against the extraction of its routed result in runs top_13 and top_14
-# (both rounds), see flow/rules/eco.tcl.
+# The top's round aims 30 ps past met, because its own slack read 20 to
+# 36 ps high against the extraction of its routed result in runs top_13 and
+# top_14, both rounds (flow/rules/eco.tcl).
 top-eco: ECO_SETUP_MARGIN ?= 30
-# Two repair passes at most (the lane takes the script's three): a pass of
-# the top's round routes and extracts the whole top again.
+# Two repair passes at most, because each pass of the top's round routes and
+# extracts the whole top again. The lane takes the script's three.
 top-eco: ECO_PASSES ?= 2
 
 .PHONY: top-eco

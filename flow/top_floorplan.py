@@ -2,12 +2,7 @@
 # top_floorplan.py : top outline, lanes, spine macros and ports
 # ============================================================================
 
-"""Run as: openroad -python -exit flow/top_floorplan.py SYNTH_ODB OUT_DIR
-
-Writes floorplan.mk (DIE_AREA, CORE_AREA), macros.tcl for the macro
-placement hook, pins.tcl for the pin placement hook and floorplan.json with
-the numbers used, the bump grid included.
-"""
+"""Run as: openroad -python -exit flow/top_floorplan.py SYNTH_ODB OUT_DIR"""
 
 import json
 import math

@@ -1,18 +1,16 @@
 # ============================================================================
-# post_pdn.tcl : lane hook after the power grid, row ends without a via stack
+# post_pdn.tcl : blockages at lane row ends without a via stack
 # ============================================================================
 
-# A row's rails take their current through the M2 to M5 via stacks under
-# the M5 straps, 2.7 um apart. Where a row segment begins or ends beside a
-# bank, the strap in the bank's grid halo has no stack, so the cells at
-# that end draw from one stack only. In run lane_11, a row segment east of
-# the bank column began 2.14 um west of its first stack, and the tree
-# buffer placed there (clkbuf_5_13_0_clk_regs, a BUFx24) read a VSS drop
-# of 0.561% against 0.5%; the next worst point, 2.39 mV, also stood at
-# that end. A cell in the middle of the grid lies at most half a pitch
-# from a stack, and has one on each side. So each row end whose first
-# stack on either rail lies more than half a pitch in gets a placement
-# blockage up to that stack.
+# Each row end whose first M2 to M5 via stack on either rail lies more than
+# half a strap pitch in gets a placement blockage up to that stack. A cell in
+# the middle of the grid lies at most half a pitch from a stack and has one
+# on each side (M5 straps 2.7 um apart). Beside a bank the strap in the
+# bank's grid halo has no stack, so the cells at that end draw from one
+# stack only. In run lane_11, a row segment east of the bank column began
+# 2.14 um west of its first stack, and the tree buffer placed there
+# (clkbuf_5_13_0_clk_regs, a BUFx24) read a VSS drop of 0.561% against 0.5%.
+# The next worst point, 2.39 mV, also stood at that end.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -1,10 +1,8 @@
 # ============================================================================
-# eco.tcl : last slew, setup and hold repair on a routed level
+# eco.tcl : slew, setup and hold repair of a routed level
 # ============================================================================
 
-# Run through ORFS 'run' with FLOW_VARIANT set to the ECO's variant and
-# LDC_ECO_SOURCE naming the routed database. The result is written as that
-# variant's 6_1_fill.odb, from which 'do-6_report do-gds' finish it.
+# Routed database of LDC_ECO_SOURCE
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LDC_ECO_SOURCE)/6_final.odb $::env(LDC_ECO_SOURCE)/6_final.sdc
 
@@ -12,32 +10,7 @@ load_design $::env(LDC_ECO_SOURCE)/6_final.odb $::env(LDC_ECO_SOURCE)/6_final.sd
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 # Scan enable stays free (LDC_FLOW), so that shift paths get their hold
-# repair too. Both corners read the routed extraction, each in a read of
-# its own: one read_spef without a corner left the fast corner's hold 3.8 ps
-# more optimistic than two (routed lane of run lane_09).
-# A round after a sign-off run reads that run's extraction of each corner
-# (LDC_ECO_SPEF_SLOW and LDC_ECO_SPEF_FAST), which is what sign-off times.
-# The constraints are read after the extraction, because their port
-# budgets count from the register nearest the mean clock arrival, chosen
-# when they are read: in a timing session on the database of run top_14's
-# second round, read before it they gave the port paths -27.1 ps, and read
-# after it -16.8 ps, the sign-off figure.
-#
-# The resizer keeps a parasitics source of its own, which read_spef does not
-# set: without one, every net that a repair changes or adds is timed with
-# wire load models, that is without wire (EST-0027 in the log). The rounds
-# of runs top_17 and top_19 read their own slack 30 to 40 ps above their
-# extracted result, and left pins over the slew bar that a timing with
-# wire would have buffered. So the placement's estimate is made the source,
-# and the extraction read over it: nets that a repair touches are then
-# timed with their estimated wire, and every other net with its extraction
-# (worst slack 4.26 ps on the lane of run lane_11 with and without the
-# estimate under the extraction). The global route's estimate is not used:
-# on that lane, repair_design stopped on RSZ-0074 (a net's global route
-# reached 3 of its 4 pins). The estimate comes after every edit of the
-# database and before each read of an extraction, since a repair refuses
-# to start on nets changed after it (EST-0104); the fillers therefore go
-# first.
+# repair too.
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -45,7 +18,28 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(LDC_ROOT)/flow/rules/clock_layers.tcl
 source $::env(LDC_ROOT)/flow/rules/padding.tcl
+
+# The placement estimate is made the resizer's parasitics source and the
+# extraction is read over it, so that nets a repair touches are timed with
+# estimated wire and every other net with its extraction. read_spef sets no
+# source, and without one every changed or added net is timed with wire load
+# models, that is without wire (EST-0027). The rounds of runs top_17 and
+# top_19 read their own slack 30 to 40 ps above their extracted result and
+# left pins over the slew bar that a timing with wire would have buffered.
+# The lane of run lane_11 read a worst slack of 4.26 ps with and without the
+# estimate under the extraction. The global route's estimate is not used,
+# because on that lane repair_design stopped on RSZ-0074 (a net's global
+# route reached 3 of its 4 pins). The estimate comes after every edit of the
+# database and before each read of an extraction, because a repair refuses
+# to start on nets changed after it (EST-0104). The fillers are therefore
+# removed first.
 estimate_parasitics -placement
+
+# Each corner reads the routed extraction in a read of its own, because one
+# read_spef without a corner left the fast corner's hold 3.8 ps more
+# optimistic than two (routed lane of run lane_09). A round after a sign-off
+# run reads that run's extraction of each corner (LDC_ECO_SPEF_SLOW and
+# LDC_ECO_SPEF_FAST), which is what sign-off times.
 foreach corner $::env(CORNERS) {
   set spef $::env(RESULTS_DIR)/$::env(LDC_ECO_SOURCE)/6_final.spef
   set name LDC_ECO_SPEF_[string toupper $corner]
@@ -54,6 +48,12 @@ foreach corner $::env(CORNERS) {
   }
   read_spef -corner $corner $spef
 }
+
+# The constraints are read after the extraction, because their port budgets
+# count from the register nearest the mean clock arrival when they are read.
+# On the database of run top_14's second round, the port paths read -27.1 ps
+# with the constraints read first and -16.8 ps (the sign-off figure) with
+# them read after.
 read_sdc $::env(LDC_SDC)
 
 # Sign-off holds every pin to 320 ps of slew, below the library's limit,
@@ -83,18 +83,18 @@ proc net_signatures {} {
   return $found
 }
 
-# The round's own slack after its repair read high against the final
-# report of its routed result, with the constraints read in the same order
-# in both: +4.1 against -25.6 ps in run top_14, +14.8 against -21.2 ps in
-# its second round, +3.6 against -16.4 ps in run top_13, +30.0 against
-# -16.9 ps in run top_17. The nets that the repair changes or adds carry
-# incremental global route parasitics until they are routed and extracted,
-# and the passes below extract before they judge. A round may name a setup
-# margin in LDC_ECO_SETUP_MARGIN (ps): the second round of run top_14, with
-# 30 ps and the first round's sign-off extraction, went from -21.9 to
-# -16.8 ps at sign-off, which does not separate the margin's share. The
-# top's round takes 30 ps from run top_16 on (flow/top.mk); the lane's,
-# which met at sign-off with the default, keeps 4 ps.
+# Setup margin in ps, 4 unless LDC_ECO_SETUP_MARGIN names another. The
+# round's own slack after its repair read high against the final report of
+# its routed result, with the constraints read in the same order in both
+# (+4.1 against -25.6 ps in run top_14, +14.8 against -21.2 ps in its second
+# round, +3.6 against -16.4 ps in run top_13, +30.0 against -16.9 ps in run
+# top_17). The nets that the repair changes or adds carry incremental global
+# route parasitics until they are routed and extracted, and the passes below
+# extract before they judge. The second round of run top_14, with 30 ps and
+# the first round's sign-off extraction, went from -21.9 to -16.8 ps at
+# sign-off, which does not separate the margin's share. The top's round
+# takes 30 ps from run top_16 on (flow/top.mk). The lane met at sign-off
+# with the default and keeps 4 ps.
 set setup_margin 4
 if {[info exists ::env(LDC_ECO_SETUP_MARGIN)] && $::env(LDC_ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(LDC_ECO_SETUP_MARGIN)
@@ -220,10 +220,10 @@ proc eco_route {before pass} {
     -droute_end_iter 30 -verbose 1
 }
 
-# Extraction of the routed result, read by every corner. The extraction
-# runs in a session of its own on a copy of the database, because it orders
-# the wires of the database it reads: the lane's round of run lane_11, which
-# extracted in this session, wrote its wires as ordered paths, and the
+# Extraction of the routed result, read by every corner. It runs in a
+# session of its own on a copy of the database, because extraction orders
+# the wires of the database it reads. The lane's round of run lane_11
+# extracted in this session and wrote its wires as ordered paths, and the
 # layout written from them lost seven 3 nm pin stubs on M2 that the
 # database still held (sign-off LVS, gds/wires).
 proc eco_extract {pass} {
@@ -246,12 +246,12 @@ proc eco_extract {pass} {
 # ----------------------------------------------------------------------------
 # Repair passes
 # ----------------------------------------------------------------------------
-# The nets that a pass changes or adds carry global route parasitics until
-# they are routed, and the global route of this design reads short of the
-# extraction (run top_17: -0.6 ps after the flow's repair at global route,
-# -29.2 ps on the routed base). So each pass ends with an extraction, and a
-# pass that leaves a setup or hold miss or a pin over the slew bar starts
-# the next one from that extraction, up to LDC_ECO_PASSES passes in all.
+# Each pass ends with an extraction, and a pass that leaves a setup or hold
+# miss or a pin over the slew bar starts the next one from it, up to
+# LDC_ECO_PASSES passes in all. The nets that a pass changes or adds carry
+# global route parasitics until they are routed, and the global route of
+# this design reads short of the extraction (-0.6 ps after the flow's repair
+# at global route and -29.2 ps on the routed base in run top_17).
 set passes 3
 if {[info exists ::env(LDC_ECO_PASSES)] && $::env(LDC_ECO_PASSES) ne ""} {
   set passes $::env(LDC_ECO_PASSES)
@@ -263,7 +263,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   eco_extract $pass
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  # Pins are counted against the sign-off bar; the repair aims under 300 ps.
+  # Pins counted against the sign-off bar, then the repair's 300 ps aim
   set_max_transition 320 [current_design]
   set slew [sta::max_slew_violation_count]
   set_max_transition 300 [current_design]
@@ -279,11 +279,11 @@ check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The lane's round of run lane_09 ended on 'invalid command name "max"'
-# after the database and constraints had been written, and the log named no
-# caller; the same writes after the same loads, placement and global route,
-# without the repair and the detailed route, end clean. Each write is
-# announced, and a failure prints its stack before it ends the round.
+# Each write is announced, and a failure prints its stack before it ends the
+# round. The lane's round of run lane_09 ended on 'invalid command name
+# "max"' after the database and constraints had been written, and the log
+# named no caller. The same writes after the same loads, placement and
+# global route, without the repair and the detailed route, end clean.
 foreach {what command} [list database [list orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb] \
                              constraints [list write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc]] {
   if {[catch {uplevel #0 $command} message]} {

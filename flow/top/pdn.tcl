@@ -62,7 +62,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # edge, so it is worked out for each lane from its place. With the sign-off
 # drop analysis, which feeds each lane at the middle of its M6 pins, the
 # stubs every 3.84 um and the M8 straps of 1.6 um at 10.8 um of run top_13
-# gave 6.03% on VDD and 4.52% on VSS; this grid, drawn on that run's global
+# gave 6.03% on VDD and 4.52% on VSS. This grid, drawn on that run's global
 # route database, gave 2.23% and 1.61% (record of run top_14).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach lane [[ord::get_db_block] getInsts] {

@@ -123,7 +123,7 @@ proc median_arrival {pins} {
   return [median $arrivals]
 }
 
-# The chains: runs of single-load delay buffers, from the first to the last
+# Chains of single-load delay buffers, first to last
 set chains {}
 foreach inst [$block getInsts] {
   if {![is_delay_buffer $inst]} continue
@@ -192,7 +192,7 @@ foreach trim $trims {
 # buffer of its own, beside the nearest leaf buffer of the register tree
 # and driven by that buffer's input net, so that it arrives with that
 # leaf's registers. A memory clock pin loads 25 fF, as much as some 45
-# register clock pins: joined to a register leaf net (runs top_12 to
+# register clock pins. Joined to a register leaf net (runs top_12 to
 # top_17), it slowed that leaf by some 15 ps at placement, and in run
 # top_17 the AXI write data registers on the leaf shared with broadcaster
 # 1's staging memory stood up to 54.6 ps from the port registers' mean at
@@ -255,15 +255,15 @@ estimate_parasitics -placement
 # the west lanes, about 100 um from the tree, and the builder hung them on
 # a branch net (clock slew 173.5 ps at TT in run top_11). Each register
 # clock pin more than 40 um from its driver moves to the nearest leaf net
-# of its tree where one lies within 40 um; otherwise it gets a buffer
+# of its tree where one lies within 40 um. Otherwise it gets a buffer
 # beside it, and a repeater halfway when it lies more than 80 um away. The
-# buffer adds some 30 ps to the leaf's arrival: in run top_17's tree four
+# buffer adds some 30 ps to the leaf's arrival. In run top_17's tree four
 # spine registers 40 to 42 um from their leaves got one, and at placement
 # they stood 23 to 30 ps after the latest other register, the latest of
 # them in u_broadcaster0, where flat timing found the tree's latest
 # register (skew 101.8 ps at SS).
 
-# Leaf buffers by tree: the name's end after clkbuf_leaf_N_ names the tree
+# Leaf buffers by tree (the name's end after clkbuf_leaf_N_)
 set leaf_buffers [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} continue
@@ -314,6 +314,7 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend remote [list $pin $x $y $dx $dy $distance]
   }
 }
+
 # The buffers are made in the database, because insert_buffer misreads a
 # load whose flattened instance name holds a '/' (u_gaze1_reset_sync/...).
 proc clock_buffer {master net iterm x y name} {

@@ -2,19 +2,17 @@
 # post_global_place.tcl : merge cells into the merge region
 # ============================================================================
 
-# The floorplan gives the merges an inclusive region at the spine's south
-# end, beside the pixel ports (regions.tcl, written by top_floorplan.py).
-# The global placer honours a region only through a group, and with the
-# region as a group it found the region's free area negative and diverged
-# (GPL-0305), so the region is kept here: each merge cell that the global
-# placer left outside is moved to the nearest place inside, the merge cells
-# are held while a second global placement, from the first one's places,
-# moves the logic around them (an incremental one skips a design whose
-# cells are all placed), and detailed placement legalizes them. Only the registers keep the
-# merges' names after synthesis, so the region's members are registers. Left outside, 509 of the 1,612 merge cells
-# of run top_15 stood up to 128 um north of the region, among them eye 0's
-# out_valid register 99 um north of the pix0_ready port, so that the ready
-# path ran up to it and back (about 120 ps of wire and repeaters).
+# Each merge cell that the global placer left outside the merge region is
+# moved to the nearest place inside it. The region is an inclusive one at
+# the spine's south end, beside the pixel ports (regions.tcl, written by
+# top_floorplan.py). The global placer honours a region only through a
+# group, and with the region as a group it found the region's free area
+# negative and diverged (GPL-0305). Left outside, 509 of the 1,612 merge
+# cells of run top_15 stood up to 128 um north of the region, among them
+# eye 0's out_valid register 99 um north of the pix0_ready port, so that the
+# ready path ran up to it and back (about 120 ps of wire and repeaters).
+# Only the registers keep the merges' names after synthesis, so the
+# region's members are registers.
 set block  [ord::get_db_block]
 set region [$block findRegion merges]
 if {$region eq "NULL"} {
@@ -50,7 +48,10 @@ if {$members == 0} {
 utl::info FLW 943 [format "Merge region: %d of %d merge cells moved inside, the furthest by %.1f um." \
   $moved $members [expr {$furthest / double([$block getDbUnitsPerMicron])}]]
 
-# The logic between the merge registers and the rest follows them.
+# The merge cells are held while a second global placement, from the first
+# one's places, moves the logic between them and the rest. An incremental
+# placement would skip a design whose cells are all placed. Detailed
+# placement legalizes the merge cells afterwards.
 foreach inst [$region getRegionInsts] { $inst setPlacementStatus FIRM }
 global_placement -skip_initial_place -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \

@@ -1,6 +1,7 @@
 # ============================================================================
 # pre_cts.tcl : top clock tree rules, memories held off the tree
 # ============================================================================
+
 source $::env(LDC_ROOT)/flow/rules/pre_cts.tcl
 
 # The tree builder puts the memories on the macro tree with the lane clock
