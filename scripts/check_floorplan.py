@@ -1,6 +1,7 @@
 # ============================================================================
 # check_floorplan.py : placed lane against floorplan, scan and supply targets
 # ============================================================================
+
 # Runs inside openroad -python, which provides odb and openroad.
 
 import argparse

@@ -1,6 +1,7 @@
 # ============================================================================
 # check_rules.py : manufacturability rules on a routed database
 # ============================================================================
+
 # Runs inside openroad -python, which provides odb.
 
 import argparse

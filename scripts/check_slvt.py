@@ -1,6 +1,7 @@
 # ============================================================================
 # check_slvt.py : SLVT share per level and for the chip
 # ============================================================================
+
 # Runs inside openroad -python, which provides odb for a database input.
 
 import argparse

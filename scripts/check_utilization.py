@@ -1,6 +1,7 @@
 # ============================================================================
 # check_utilization.py : routed lane utilization against its target
 # ============================================================================
+
 # Runs inside openroad -python, which provides odb.
 
 import argparse

@@ -1,6 +1,7 @@
 # ============================================================================
 # check_views.py : read-back check of a level's hand-off views
 # ============================================================================
+
 # Runs from the project's root with $PYTHON_EXE, whose Python has klayout.
 
 import argparse

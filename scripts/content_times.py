@@ -1,17 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
-# content_times.py : source times that follow content, for a kept build folder
+# content_times.py : source times that follow content for kept builds
 # ============================================================================
+
 """Run as: python3 scripts/content_times.py BUILD_DIR
 
-Make and the flow judge a stage by the times of its inputs. A new checkout
-gives every file the time of the checkout, so a build folder kept from an
-earlier session would be redone from synthesis. For each tracked file, the
-build folder keeps the content hash and the time at which that content was
-first seen. A file whose content matches gets that time back; a new or
-changed file is recorded with its own time, so the stages that read it are
-redone. Without a build folder or a git checkout, nothing is changed and a
-note says why.
+A new checkout gives every file the time of the checkout, so make would redo
+a kept build folder from synthesis. Each tracked file whose content the build
+folder has seen gets back the time at which that content was first seen. A
+new or changed file keeps its own time, so the stages that read it are redone.
 """
 
 import hashlib

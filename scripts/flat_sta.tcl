@@ -1,13 +1,8 @@
 # ============================================================================
 # flat_sta.tcl : flat timing and clock tree across the lanes
 # ============================================================================
-# Run as, from the project's root, one corner and mode a session:
-#   LDC_LEVEL=top|lane LDC_MODE=func|shift LDC_CORNER=SS|FF
-#   LANE_NETLIST=... LANE_SPEF=... [TOP_NETLIST=... TOP_SPEF=...]
-#   sta -no_init -exit scripts/flat_sta.tcl
-# Prints the figures, one line for each failed item and ends with
-# FLAT_STA PASS or FLAT_STA FAIL (exit 1).
 
+# Failed items and verdict
 set failures {}
 proc fail {item text} {
   lappend ::failures $item
@@ -69,8 +64,8 @@ puts "flat timing: $level, mode $mode, corner $corner"
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# The flow's own files for the corner: later copies of some groups stand
-# beside them in the platform.
+# The corner's files are named one by one, because later copies of some
+# groups stand beside the flow's own in the platform.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
 foreach vt {L R SL} {
@@ -126,8 +121,9 @@ set status [catch {
   }
   read_parasitics $level $lane_copies
 
-  # Sign-off view of the constraints: the flow's variant leaves scan_en free.
-  # The port budgets count from the built tree's mean arrival.
+  # LDC_FLOW is cleared to read the sign-off constraints, because the flow's
+  # variant leaves scan_en free. The port budgets count from the built tree's
+  # mean arrival.
   if {[info exists ::env(LDC_FLOW)]} { unset ::env(LDC_FLOW) }
   set ::clock_tree_built 1
   read_sdc $sdc

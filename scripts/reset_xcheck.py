@@ -1,6 +1,7 @@
 # ============================================================================
 # reset_xcheck.py : four-state reset simulation of the top
 # ============================================================================
+
 import argparse
 import json
 import re

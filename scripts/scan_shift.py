@@ -1,6 +1,7 @@
 # ============================================================================
 # scan_shift.py : scan shift simulation through every chain
 # ============================================================================
+
 import argparse
 import gzip
 import os

@@ -1,6 +1,7 @@
 # ============================================================================
 # verdict.py : failed items, verdict line and tool runs
 # ============================================================================
+
 import os
 import subprocess
 import sys
