@@ -6,8 +6,8 @@
 
 include flow/common.mk
 
-# A kept build folder is judged by content after a new checkout: tracked files
-# whose content the folder has seen get that content's first time back.
+# Tracked files whose content a kept build folder has already seen get that
+# content's first time back, so a new checkout does not redo the build.
 CONTENT_TIMES := $(shell $(PYTHON) scripts/content_times.py $(LDC_ROOT)/build)
 include flow/lane.mk
 include flow/top.mk

@@ -89,8 +89,8 @@ set_input_delay  {*}$apb -min 0    [get_ports {apb_psel apb_penable apb_pwrite a
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0    [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Scan ports: chains 0 to 7 on clk, chain 8 on pclk. Every port keeps its
-# functional budget.
+# Scan ports (chains 0 to 7 on clk, chain 8 on pclk) keep their functional
+# budgets.
 set scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$core -max 450  $scan_inputs
