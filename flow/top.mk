@@ -109,6 +109,9 @@ top-eco: ECO_SETUP_MARGIN ?= 30
 # Two repair passes at most, because each pass of the top's round routes and
 # extracts the whole top again. The lane takes the script's three.
 top-eco: ECO_PASSES ?= 2
+# Input capture registers that miss setup move to later leaves of their
+# tree in the first pass (flow/rules/late_sinks.tcl).
+top-eco: ECO_LATE_SINKS ?= 1
 
 .PHONY: top-eco
 top-eco:

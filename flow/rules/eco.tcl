@@ -40,6 +40,7 @@ estimate_parasitics -placement
 # optimistic than two (routed lane of run lane_09). A round after a sign-off
 # run reads that run's extraction of each corner (LDC_ECO_SPEF_SLOW and
 # LDC_ECO_SPEF_FAST), which is what sign-off times.
+set spefs [dict create]
 foreach corner $::env(CORNERS) {
   set spef $::env(RESULTS_DIR)/$::env(LDC_ECO_SOURCE)/6_final.spef
   set name LDC_ECO_SPEF_[string toupper $corner]
@@ -47,6 +48,7 @@ foreach corner $::env(CORNERS) {
     set spef $::env($name)
   }
   read_spef -corner $corner $spef
+  dict set spefs $corner $spef
 }
 
 # The constraints are read after the extraction, because their port budgets
@@ -258,6 +260,16 @@ if {[info exists ::env(LDC_ECO_PASSES)] && $::env(LDC_ECO_PASSES) ne ""} {
 }
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set before [net_signatures]
+
+  # Input capture registers onto later leaves, first pass only
+  if {$pass == 1 && [info exists ::env(LDC_ECO_LATE_SINKS)] && $::env(LDC_ECO_LATE_SINKS) eq "1"} {
+    source $::env(LDC_ROOT)/flow/rules/late_sinks.tcl
+    estimate_parasitics -placement
+    dict for {corner spef} $spefs {
+      read_spef -corner $corner $spef
+    }
+  }
+
   eco_repair $setup_margin
   eco_route $before $pass
   eco_extract $pass
