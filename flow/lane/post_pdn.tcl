@@ -67,6 +67,14 @@ proc first_stack {xs from to} {
   return $best
 }
 
+# Fixed cells (end caps and taps) by row, which a blockage must not cover
+array set fixed {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} continue
+  set box [$inst getBBox]
+  lappend fixed([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+
 set made 0
 set width 0
 foreach row [$block getRows] {
@@ -92,6 +100,16 @@ foreach row [$block getRows] {
     if {$reach <= $half} continue
     set a [expr {min($from, $from + ($to > $from ? $reach : -$reach))}]
     set b [expr {max($from, $from + ($to > $from ? $reach : -$reach))}]
+
+    # The end cap stays in its row
+    if {[info exists fixed([$box yMin])]} {
+      foreach cell $fixed([$box yMin]) {
+        lassign $cell c0 c1
+        if {$c1 <= $a || $c0 >= $b} continue
+        if {$to > $from} { set a [expr {max($a, $c1)}] } else { set b [expr {min($b, $c0)}] }
+      }
+    }
+    if {$b <= $a} continue
     set blockage [odb::dbBlockage_create $block $a [$box yMin] $b [$box yMax]]
     incr made
     set width [expr {max($width, $b - $a)}]
