@@ -106,9 +106,10 @@ TOP_ECO_SPEF    ?=
 # 36 ps high against the extraction of its routed result in runs top_13 and
 # top_14, both rounds (flow/rules/eco.tcl).
 top-eco: ECO_SETUP_MARGIN ?= 30
-# Two repair passes at most, because each pass of the top's round routes and
-# extracts the whole top again. The lane takes the script's three.
-top-eco: ECO_PASSES ?= 2
+# Three repair passes at most, as on the lane. Each pass routes and extracts
+# the whole top again (about 30 minutes), and the second pass of runs top_19
+# and top_20 still left 9.3 and 11.8 ps of setup and 16 slew pins.
+top-eco: ECO_PASSES ?= 3
 # Input capture registers that miss setup move to later leaves of their
 # tree in the first pass (flow/rules/late_sinks.tcl).
 top-eco: ECO_LATE_SINKS ?= 1
