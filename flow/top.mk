@@ -111,7 +111,7 @@ top-eco: ECO_SETUP_MARGIN ?= 30
 # and top_20 still left 9.3 and 11.8 ps of setup and 16 slew pins.
 top-eco: ECO_PASSES ?= 3
 # Input capture registers that miss setup move to later leaves of their
-# tree in the first pass (flow/rules/late_sinks.tcl).
+# tree in each pass (flow/rules/late_sinks.tcl).
 top-eco: ECO_LATE_SINKS ?= 1
 
 .PHONY: top-eco

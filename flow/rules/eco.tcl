@@ -242,6 +242,7 @@ proc eco_extract {pass} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $base.spef
+    dict set ::spefs $corner $base.spef
   }
 }
 
@@ -261,8 +262,8 @@ if {[info exists ::env(LDC_ECO_PASSES)] && $::env(LDC_ECO_PASSES) ne ""} {
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set before [net_signatures]
 
-  # Input capture registers onto later leaves, first pass only
-  if {$pass == 1 && [info exists ::env(LDC_ECO_LATE_SINKS)] && $::env(LDC_ECO_LATE_SINKS) eq "1"} {
+  # Input capture registers onto later leaves
+  if {[info exists ::env(LDC_ECO_LATE_SINKS)] && $::env(LDC_ECO_LATE_SINKS) eq "1"} {
     source $::env(LDC_ROOT)/flow/rules/late_sinks.tcl
     estimate_parasitics -placement
     dict for {corner spef} $spefs {
