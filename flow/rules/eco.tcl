@@ -90,8 +90,8 @@ proc net_signatures {} {
 # its routed result, with the constraints read in the same order in both
 # (+4.1 against -25.6 ps in run top_14, +14.8 against -21.2 ps in its second
 # round, +3.6 against -16.4 ps in run top_13, +30.0 against -16.9 ps in run
-# top_17). The nets that the repair changes or adds carry incremental global
-# route parasitics until they are routed and extracted, and the passes below
+# top_17). The nets that the repair changes or adds carry estimated
+# parasitics until they are routed and extracted, and the passes below
 # extract before they judge. The second round of run top_14, with 30 ps and
 # the first round's sign-off extraction, went from -21.9 to -16.8 ps at
 # sign-off, which does not separate the margin's share. The top's round
@@ -104,8 +104,9 @@ if {[info exists ::env(LDC_ECO_SETUP_MARGIN)] && $::env(LDC_ECO_SETUP_MARGIN) ne
 
 # One repair pass: slew, setup and hold repair, legalization of the new and
 # resized cells, and the incremental global route of the nets they touch.
-# The resizer times each net it changes with the incremental global route
-# (a routed design makes repair_timing take routed parasitics for the rest).
+# The resizer times each net it changes with the placement estimate, which
+# read 120 ps against 339 ps of extracted slew on a net into two lanes in
+# run top_19, so it counts such nets repaired too early.
 proc eco_repair {setup_margin} {
   global_route -start_incremental
   set masters [dict create]
@@ -114,7 +115,10 @@ proc eco_repair {setup_margin} {
   }
 
   repair_design -verbose
-  repair_timing -setup -setup_margin $setup_margin -verbose
+
+  # No buffer removal: in the third pass of run top_21 it stopped the round
+  # on a segmentation fault (Resizer::stitchTrees under UnbufferMove).
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 8 -verbose
 
   # Only new and resized cells move in the legalization.
@@ -252,9 +256,9 @@ proc eco_extract {pass} {
 # Each pass ends with an extraction, and a pass that leaves a setup or hold
 # miss or a pin over the slew bar starts the next one from it, up to
 # LDC_ECO_PASSES passes in all. The nets that a pass changes or adds carry
-# global route parasitics until they are routed, and the global route of
-# this design reads short of the extraction (-0.6 ps after the flow's repair
-# at global route and -29.2 ps on the routed base in run top_17).
+# estimated parasitics until they are routed, and the estimates of this
+# design read short of the extraction (-0.6 ps after the flow's repair at
+# global route and -29.2 ps on the routed base in run top_17).
 set passes 3
 if {[info exists ::env(LDC_ECO_PASSES)] && $::env(LDC_ECO_PASSES) ne ""} {
   set passes $::env(LDC_ECO_PASSES)
