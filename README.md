@@ -63,6 +63,22 @@ hand-off views were built; their read-back check fails on the clock to
 output arcs of the two gaze ready outputs (5.2 to 10.5 ps against a 1%
 bar), a listed miss.
 
+Two later ECO rounds on `top_19`'s routed base read no better in their own
+extraction and were not signed off (record `runs/top_21_eco_sources.rst`).
+Run `top_20` timed the nets that its repair changes with the placement
+estimate, where the round had used wire load models without wire, and ended
+at -11.8 ps. Run `top_21` also moved input capture registers that miss setup
+to later leaves of their tree. It ended its second pass at -10.1 ps, and its
+third pass stopped on a segmentation fault in the setup repair, which now
+runs without buffer removal (not yet run). The estimate that the repair
+uses reads about a third of the extracted slew on the nets that stay over
+the bar (120.4 ps against 338.6 ps on `_073353_/Y`). `top_19` therefore
+stays the top's best routed database. The committed flow now differs from
+the flows that built `lane_11` and `top_19` in the ECO round and in the
+lane's row-end blockages, which no routed run has carried yet. The lane run
+with them (`lane_12`) was stopped in detailed routing when it and the top's
+round together exceeded the machine's memory.
+
 ## Targets and measured results
 
 Figures come from the run and commit named in the last column; each run's
@@ -81,14 +97,14 @@ are estimates.
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit d50d62c |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
 | Core clock, lane, routed | 909 ps | setup +4.3 ps at SS, hold +6.5 ps (sign-off, routed, after the ECO round; the same in run `lane_10`) | met | run `lane_11` ECO round (RTL 3df33e4, flow 09d51b8 on 14 threads), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_19` after its ECO round: setup -9.7 ps on 13 endpoints, the gaze input paths into `u_gaze_capture0` (57.7 ps in all); hold met; two pins over the 320 ps slew bar (worst 338.6 ps); routed base -23.3 ps (ORFS final report); run `top_17`: -16.9 ps on 2 endpoints and eight slew pins | open | run `top_19` (RTL e83609b, flow 11a129d, lanes of run `lane_11`), whole sign-off, `runs/top_19_tree_leaves.rst` |
+| Core clock, top | 909 ps | run `top_19` after its ECO round: setup -9.7 ps on 13 endpoints, the gaze input paths into `u_gaze_capture0` (57.7 ps in all); hold met; two pins over the 320 ps slew bar (worst 338.6 ps); routed base -23.3 ps (ORFS final report); run `top_17`: -16.9 ps on 2 endpoints and eight slew pins; ECO rounds of runs `top_20` and `top_21` on the same base, not signed off: -11.8 and -10.1 ps in their own extraction | open | run `top_19` (RTL e83609b, flow 11a129d, lanes of run `lane_11`), whole sign-off, `runs/top_19_tree_leaves.rst`; `runs/top_21_eco_sources.rst` |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
 | Top size | 15,000 cells (planned 126,000 at RTL freeze) | 73,935 cells at synthesis with buffers, 64,865 without buffers and ties | within the planned size | run `top_14` (e83609b), whole sign-off |
 | Lane utilization, routed | 52% | 51.8% | met | run `lane_11` ECO round |
 | SLVT share | at most 28% of cells | lane 12.7%, top 11.7%, chip 12.5% of 367,577 cells, routed | met | runs `lane_11` and `top_19` ECO rounds |
 | Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 30.0 ps slow, 35.5 ps fast; port registers within their bar at sign-off | met | run `lane_11` ECO round, `make flat-sta-lane` and sign-off |
 | Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_19` (ECO round): 455.1 ps and 67.4 ps slow, 324.4 ps and 75.5 ps fast (run `top_17`: 101.8 ps slow); the AXI port registers within their bar at sign-off; flat setup -21.1 ps at SS on the gaze input paths; lane alone 285.4 ps and 30.0 ps slow | met (tree), open (flat setup) | runs `lane_11` and `top_19` ECO rounds, `make flat-sta-top` and sign-off |
-| Static IR drop, lane | 0.5% of the 3% | VSS 0.561% and VDD 0.477%, both at a clock tree buffer (the same in runs `lane_09` and `lane_10`); the drop beside the banks' grid halo (0.985% in run `lane_07`) is gone | open (VSS) | run `lane_10` ECO round, `runs/signoff.csv` |
+| Static IR drop, lane | 0.5% of the 3% | VSS 0.561% and VDD 0.477%, both at a clock tree buffer at a row end without a via stack (the same in runs `lane_09` and `lane_10`); the drop beside the banks' grid halo (0.985% in run `lane_07`) is gone; placement blockages at such row ends are in the flow (commit 806d998), not yet in a routed lane | open (VSS) | run `lane_11` ECO round, `runs/signoff.csv`; `runs/top_21_eco_sources.rst` |
 | Static IR drop, top | 2.5% of the 3% | VDD 2.17%, VSS 1.61% (sign-off analysis log) from the specification's bump sources with each lane drawing its 99.1 mW (est.); run `top_17`: 2.175% and 1.614%; run `top_13`: 6.03% and 4.52% with the sparser grid | met | run `top_19` ECO round, whole sign-off |
 | Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 115.35 um on 85 nets in the lane (the same in run `lane_10`, 236.5 um in run `lane_07`), 150.62 um on 102 nets in the top (155.46 um in run `top_17`, 332.6 um in run `top_11`) | open | runs `lane_11` and `top_19` ECO rounds |
 | Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_11` and `top_19` ECO rounds |
@@ -99,7 +115,7 @@ are estimates.
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_11` and `top_19`; `make check-views-lane` passes; `make check-views-top` fails on 5 Liberty arcs, the gaze ready outputs' clock to output 5.2 to 10.5 ps under the routed timing against a 1% bar (every other arc, the LEF, netlist and SDC pass); `make figures-top` wrote the integration notes' figures | open (top Liberty, 5 arcs) | runs `lane_11` and `top_19` ECO rounds |
-| Continuous integration | about 20 minutes | whole `.ci/run` 23 min 3 s from a clean clone with an empty HOME, with the top's sign-off finished just before (22 min 26 s on e61b45d beside the top's detailed routing) | near | `.ci/run`, commit 0e200f8 |
+| Continuous integration | about 20 minutes | whole `.ci/run` 25 min 4 s from a clean clone with an empty HOME beside the top's ECO round (23 min 3 s on 0e200f8 with the machine otherwise idle, 22 min 26 s on e61b45d beside the top's detailed routing) | near | `.ci/run`, commit aa66a3d |
 | Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_11`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_19`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, the RTL comparison and routing among them), failed the clock check only on the port skew's pending row, which nothing failed under and which was removed after the run; open setup, slew, the lane level and the bench items | open | both recorded in `runs/signoff.csv` (flow 11a129d); `signoff/pending` |
 
 Open items stand in `signoff/pending` with their figures.
@@ -192,7 +208,7 @@ stages run in `make signoff`.
 | `make model` | the Murphi models and the reference-vector check (outside CI) |
 | `make lane-legal lane-repair` | the lane through legal placement and a setup repair |
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global and detailed routing, and GDS |
-| `make lane-eco`, `make lane-eco2` | the ECO round on the routed lane (repair, route and extraction in passes until it meets, three at most, two on the top), which sign-off and the top take, and a second round from the first one's sign-off extraction (not run) |
+| `make lane-eco`, `make lane-eco2` | the ECO round on the routed lane (repair, route and extraction in passes until it meets, three at most; on the top, input capture registers that miss setup move to later leaves in each pass), which sign-off and the top take, and a second round from the first one's sign-off extraction (not run) |
 | `make top-eco` | the ECO round on the routed top, which sign-off and the own checks take; with `TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_ECO_SPEF=DIR ECO_SETUP_MARGIN=30` a second round from a sign-off extraction with a setup margin (outside the chain) |
 | `make top-memory-tracks` | moves spine memories placed off the M4 pitch onto it in a global-route database (run `top_09`) |
 | `make lane-abstract` | the lane's LEF and Liberty that the top reads, one corner a session, without driving cells |
