@@ -116,7 +116,7 @@ are estimates.
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_11` and `top_19`; `make check-views-lane` passes; `make check-views-top` fails on 5 Liberty arcs, the gaze ready outputs' clock to output 5.2 to 10.5 ps under the routed timing against a 1% bar (every other arc, the LEF, netlist and SDC pass); `make figures-top` wrote the integration notes' figures | open (top Liberty, 5 arcs) | runs `lane_11` and `top_19` ECO rounds |
 | Continuous integration | about 20 minutes | whole `.ci/run` 25 min 4 s from a clean clone with an empty HOME beside the top's ECO round (23 min 3 s on 0e200f8 with the machine otherwise idle, 22 min 26 s on e61b45d beside the top's detailed routing) | near | `.ci/run`, commit aa66a3d |
-| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_11`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_19`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, the RTL comparison and routing among them), failed the clock check only on the port skew's pending row, which nothing failed under and which was removed after the run; open setup, slew, the lane level and the bench items | open | both recorded in `runs/signoff.csv` (flow 11a129d); `signoff/pending` |
+| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_11`: SIGNOFF OPEN, 23 checks pass, every failing item pending; top ECO round of run `top_19`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, the RTL comparison and routing among them), failed the clock check only on the port skew's pending row, which nothing failed under and which was removed after the run; open setup, slew, the lane level and the bench items; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (flow 11a129d); `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
 
