@@ -259,7 +259,10 @@ The static IR drop limit is 3% of the supply on each rail, counted from the
 bumps. It is split into 2.5% at the top and 0.5% inside a lane, since the
 drops of the two levels add (Likasite-LDC Specification, section 10.3). The
 lane measures 0.477% on VDD and 0.561% on VSS in the ECO round of run
-``lane_11`` (est.), both worst at a clock tree buffer. Sign-off measured the
+``lane_11`` (est.), both worst at a clock tree buffer at a row end without
+a via stack. The lane of run ``lane_12``, which keeps those row ends free
+of cells, measures 0.322% and 0.338% (est.), but the top has not yet been
+rebuilt on it. Sign-off measured the
 top on the ECO round of run ``top_19``, with each lane drawing its 99.1 mW
 (467 mW in all), at 2.17% on VDD and 1.61% on VSS (est.), within the 2.5%
 share. The sign-off

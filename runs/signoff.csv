@@ -1,18 +1,18 @@
 name,figure,value
 ldc_lane,bench_lane_issue_pct,95.29
 ldc_lane,bench_max_latency_cycles,26
-ldc_lane,cell_area_um2,10066.1
+ldc_lane,cell_area_um2,10059.5
 ldc_lane,core_area_um2,30485
 ldc_lane,die_area_um2,31259.5
 ldc_lane,excepted_endpoints,0
 ldc_lane,exceptions,2
-ldc_lane,hold_slack_ns,0.00647
+ldc_lane,hold_slack_ns,0.005525
 ldc_lane,period_ns,0.909
-ldc_lane,power_mw,99.1244
-ldc_lane,setup_slack_ns,0.004257
+ldc_lane,power_mw,98.9581
+ldc_lane,setup_slack_ns,0.005093
 ldc_lane,synth_cells,64864
 ldc_lane,timed_endpoints,35208
-ldc_lane,wire_length_um,462131
+ldc_lane,wire_length_um,466465
 ldc_top,bench_lane_issue_pct,95.29
 ldc_top,bench_max_latency_cycles,26
 ldc_top,cell_area_um2,11551.2

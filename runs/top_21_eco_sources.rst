@@ -11,7 +11,7 @@ its VSS drop bar at a tree buffer. This record gives the causes read on
 those databases, the changes made for them, and the runs that tried them:
 ``top_20`` and ``top_21`` (new ECO rounds on ``top_19``'s routed base,
 against the views of ``lane_11``) and ``lane_12`` (the lane with the row-end
-blockages, stopped in detailed routing).
+blockages).
 
 Causes read
 -----------
@@ -101,14 +101,42 @@ so the estimate did not narrow the gap to the extraction.
 Run lane_12
 -----------
 
-Run ``lane_12`` took the lane of commit 806d998 (row-end blockages, new ECO
-round) from its floorplan in a second checkout. Its detailed routing ran
-beside the top's ECO round of ``top_21``, and the two together (27 GB and
-31 GB at 14 threads each) exceeded the machine's 47 GB: the kernel stopped
-the top's round. The lane run was then stopped in its first detailed
-routing iteration, so that the top's round could run alone. The row-end
-blockages are therefore in the flow but not yet in a routed lane, and the
-lane's figures remain those of ``lane_11``.
+Run ``lane_12`` took the lane of commit 806d998 (row-end blockages, ECO
+round timed with the placement estimate) from its floorplan, in a second
+checkout with a build folder of its own. Its first detailed routing ran
+beside the first attempt of ``top_21``'s round, and the two together
+(27 GB and 31 GB at 14 threads each) exceeded the machine's 47 GB: the
+kernel stopped the top's round. The lane was then stopped too, and routed
+again alone after ``top_21`` had ended. Its ECO round took one pass
+(routed base -1.9 ps; 83 changed and 79 new nets; extracted +5.1 ps setup,
++6.5 ps hold, no pin over 320 ps). The picture is
+``runs/lane_12_routed.png``, with the blockages in red at the east end of the
+first channel and east of the fourth bank column.
+
+=====================================  ========================  ========================
+Figure (SS unless named)               lane_11                   lane_12
+=====================================  ========================  ========================
+Setup WNS (sign-off)                   +4.3 ps                   +5.1 ps
+Hold WNS (sign-off)                    +6.5 ps                   +5.5 ps
+VDD static drop (sign-off)             0.477%                    0.322%
+VSS static drop (sign-off)             0.561%                    0.338%
+Worst VSS point                        clkbuf_5_13_0_clk_regs    clkbuf_5_11_0_clk_regs
+                                       (110.86, 100.44)          (62.37, 123.12)
+Utilization, routed                    51.8%                     51.8%
+Tree insertion and skew (flat, SS)     285.4, 30.0 ps            281.0, 33.1 ps
+Trunk wire below M5 (rules script)     115.35 um, 85 nets        123.48 um, 77 nets
+Cell area                              10,066.1 um2              10,059.5 um2
+=====================================  ========================  ========================
+
+The whole ``signoff run`` ends SIGNOFF FAIL with 23 checks passing, DRC,
+LVS, setup, hold, slew and equivalence among them. The static drop check
+failed only on its pending row, under which nothing failed any more, and
+the row was removed. The bench, coverage, mutants and gate simulation stay
+open on the steepest-lines run, as before. The project's checks pass on it
+except the trunk rule (123.48 um), and the scan shift simulation passes.
+The top has not been rebuilt on this lane: its views differ from those of
+``lane_11`` that ``top_19`` read, so the top restarts from synthesis on
+them.
 
 Run top_21
 ----------
@@ -155,5 +183,5 @@ times with an estimate about a third of the extraction, which the next
 change must address (for example a repair that reads the global route of
 the nets it touches, or repeaters on the nets into lane pins).
 
-Not run: sign-off of ``top_20`` and ``top_21``, and the lane's row-end
-blockages in a routed lane.
+Not run: sign-off of ``top_20`` and ``top_21``, the round without buffer
+removal, and a top on the views of ``lane_12``.
