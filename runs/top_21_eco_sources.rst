@@ -102,7 +102,8 @@ Run lane_12
 -----------
 
 Run ``lane_12`` took the lane of commit 806d998 (row-end blockages, ECO
-round timed with the placement estimate) from its floorplan, in a second
+round timed with the placement estimate) from its floorplan; its ECO round
+ran the script of commit 4a736d4 (no buffer removal), in a second
 checkout with a build folder of its own. Its first detailed routing ran
 beside the first attempt of ``top_21``'s round, and the two together
 (27 GB and 31 GB at 14 threads each) exceeded the machine's 47 GB: the
@@ -167,8 +168,9 @@ Pins over 320 ps after pass 2          16              16
 The third pass stopped in its setup repair on a segmentation fault
 (``Resizer::stitchTrees`` under ``UnbufferMove``), and the round's
 database, held only in that session, was lost. The round's setup repair
-now runs without buffer removal (commit 4a736d4); that change has not
-been run.
+now runs without buffer removal (commit 4a736d4). The lane's round of run
+``lane_12`` ran with it (its move sequence lists no ``UnbufferMove``); no
+top round has.
 
 Result
 ------
@@ -183,5 +185,5 @@ times with an estimate about a third of the extraction, which the next
 change must address (for example a repair that reads the global route of
 the nets it touches, or repeaters on the nets into lane pins).
 
-Not run: sign-off of ``top_20`` and ``top_21``, the round without buffer
+Not run: sign-off of ``top_20`` and ``top_21``, a top round without buffer
 removal, and a top on the views of ``lane_12``.

@@ -34,7 +34,7 @@ under their RTL names, followed from a failing bench run and sign-off
 reports (section RTL freeze).
 
 The lane's latest sign-off is that of run `lane_12` (RTL 3df33e4, flow
-806d998, ECO round; record `runs/top_21_eco_sources.rst`). It keeps the
+806d998, ECO round of 4a736d4; record `runs/top_21_eco_sources.rst`). It keeps the
 row ends beside the banks free of cells up to their first via stack, where
 a tree buffer had drawn its current from one stack only, and its static
 drop is met on both rails (VDD 0.322%, VSS 0.338%; run `lane_11`: VSS
@@ -75,7 +75,7 @@ estimate, where the round had used wire load models without wire, and ended
 at -11.8 ps. Run `top_21` also moved input capture registers that miss setup
 to later leaves of their tree. It ended its second pass at -10.1 ps, and its
 third pass stopped on a segmentation fault in the setup repair, which now
-runs without buffer removal (not yet run). The estimate that the repair
+runs without buffer removal (run on the lane's round of `lane_12`, not yet on the top). The estimate that the repair
 uses reads about a third of the extracted slew on the nets that stay over
 the bar (120.4 ps against 338.6 ps on `_073353_/Y`). `top_19` therefore
 stays the top's best routed database. The committed flow now differs from
@@ -99,7 +99,7 @@ are estimates.
 | Issue rate, steepest lines, 768 x 768 buffers | at least 95% | 61.14%; a candidate with six-entry bank queues and eight group buffers reaches 95.95% in the bench but misses timing by 635 ps in a trial synthesis (review R23 to R33) and is not in the RTL | open after a third attempt: the staging port blocked by runs of beats and words waiting for bank credit (`doc/model_results.rst`, section 5) | bench `top_edge`, commit d50d62c; `model/lane_fill_cycles.py` (commit b2ff6bd) |
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit d50d62c |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
-| Core clock, lane, routed | 909 ps | setup +5.1 ps at SS, hold +5.5 ps (sign-off, routed, after the ECO round); run `lane_11`, read by the top: +4.3 ps and +6.5 ps | met | run `lane_12` ECO round (RTL 3df33e4, flow 806d998 on 14 threads), `runs/signoff.csv` |
+| Core clock, lane, routed | 909 ps | setup +5.1 ps at SS, hold +5.5 ps (sign-off, routed, after the ECO round); run `lane_11`, read by the top: +4.3 ps and +6.5 ps | met | run `lane_12` ECO round (RTL 3df33e4, flow 806d998, ECO script 4a736d4, on 14 threads), `runs/signoff.csv` |
 | Core clock, top | 909 ps | run `top_19` after its ECO round: setup -9.7 ps on 13 endpoints, the gaze input paths into `u_gaze_capture0` (57.7 ps in all); hold met; two pins over the 320 ps slew bar (worst 338.6 ps); routed base -23.3 ps (ORFS final report); run `top_17`: -16.9 ps on 2 endpoints and eight slew pins; ECO rounds of runs `top_20` and `top_21` on the same base, not signed off: -11.8 and -10.1 ps in their own extraction | open | run `top_19` (RTL e83609b, flow 11a129d, lanes of run `lane_11`), whole sign-off, `runs/top_19_tree_leaves.rst`; `runs/top_21_eco_sources.rst` |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
 | Top size | 15,000 cells (planned 126,000 at RTL freeze) | 73,935 cells at synthesis with buffers, 64,865 without buffers and ties | within the planned size | run `top_14` (e83609b), whole sign-off |
@@ -119,7 +119,7 @@ are estimates.
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_11` and `top_19`; `make check-views-lane` passes; `make check-views-top` fails on 5 Liberty arcs, the gaze ready outputs' clock to output 5.2 to 10.5 ps under the routed timing against a 1% bar (every other arc, the LEF, netlist and SDC pass); `make figures-top` wrote the integration notes' figures | open (top Liberty, 5 arcs) | runs `lane_11` and `top_19` ECO rounds |
 | Continuous integration | about 20 minutes | whole `.ci/run` 25 min 4 s from a clean clone with an empty HOME beside the top's ECO round (23 min 3 s on 0e200f8 with the machine otherwise idle, 22 min 26 s on e61b45d beside the top's detailed routing) | near | `.ci/run`, commit aa66a3d |
-| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_12`: SIGNOFF FAIL, 23 checks pass, failed only the static drop's pending row, which nothing failed under and which was removed after the run (run `lane_11`: SIGNOFF OPEN, 23 checks pass); top ECO round of run `top_19`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, the RTL comparison and routing among them), failed the clock check only on the port skew's pending row, which nothing failed under and which was removed after the run; open setup, slew, the lane level and the bench items; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (lane flow 806d998, top flow 11a129d); `signoff/pending`; release run of commit 8b6fac8 |
+| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_12`: SIGNOFF FAIL, 23 checks pass, failed only the static drop's pending row, which nothing failed under and which was removed after the run (run `lane_11`: SIGNOFF OPEN, 23 checks pass); top ECO round of run `top_19`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, the RTL comparison and routing among them), failed the clock check only on the port skew's pending row, which nothing failed under and which was removed after the run; open setup, slew, the lane level and the bench items; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (lane flow 806d998 with the ECO script of 4a736d4, top flow 11a129d); `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
 
