@@ -749,9 +749,11 @@ The spine is ordered along the data flow. The AXI ports are on the north
 edge, with the AXI master, both planners and both staging buffers at the
 north end. Eye 0's fill broadcast goes straight to lanes 0 and 1, and eye 1's
 runs south along the spine to lanes 2 and 3. The fitter, the calibration
-table, the APB registers and the gaze capture lie in the middle, where the
-gaze and APB ports enter from the west edge through the channel between lanes
-0 and 2. Both merges and the pixel output registers lie at the south end
+table and the APB registers lie in the middle, where the gaze and APB ports
+enter from the west edge through the channel between lanes 0 and 2. The gaze
+capture registers, the gaze ports' reset synchronizers and the logic between
+them and the gaze ports stand at the west end of that channel, beside their
+ports. Both merges and the pixel output registers lie at the south end
 beside the pixel ports on the south edge. ``clk`` and ``rst_n`` enter on the
 north edge at the spine, ``pclk`` and ``presetn`` on the west edge with APB,
 and the scan ports on the south edge.

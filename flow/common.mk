@@ -40,7 +40,7 @@ eco_round = mkdir -p $(LDC_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(3) && \
     RUN_LOG_NAME_STEM=6_eco LDC_ECO_SOURCE=../$(2) \
     LDC_ECO_SPEF_SLOW=$(if $(4),$(4)/SS.spef) LDC_ECO_SPEF_FAST=$(if $(4),$(4)/FF.spef) \
     LDC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) LDC_ECO_PASSES=$(ECO_PASSES) \
-    LDC_ECO_LATE_SINKS=$(ECO_LATE_SINKS)) && \
+    LDC_ECO_LATE_SINKS=$(ECO_LATE_SINKS) LDC_ECO_SLEW_NETS=$(ECO_SLEW_NETS)) && \
   cp $(LDC_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(3)/6_1_fill.sdc \
     $(LDC_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(3)/6_final.sdc && \
   $(call orfs,$(1),$(DONT_USE_PLACE),FLOW_VARIANT=$(3) do-6_report do-gds)

@@ -113,6 +113,10 @@ top-eco: ECO_PASSES ?= 3
 # Input capture registers that miss setup move to later leaves of their
 # tree in each pass (flow/rules/late_sinks.tcl).
 top-eco: ECO_LATE_SINKS ?= 1
+# Nets over the slew aim in each pass's extraction get a buffer halfway
+# (flow/rules/slew_nets.tcl), because the repair's estimate reads their
+# slew short.
+top-eco: ECO_SLEW_NETS ?= 1
 
 .PHONY: top-eco
 top-eco:

@@ -266,9 +266,19 @@ if {[info exists ::env(LDC_ECO_PASSES)] && $::env(LDC_ECO_PASSES) ne ""} {
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set before [net_signatures]
 
-  # Input capture registers onto later leaves
+  # Input capture registers onto later leaves, and a buffer on each net
+  # over the slew aim in the extraction. Both edit the database, so the
+  # estimate and the extraction are read again after them.
+  set edited 0
   if {[info exists ::env(LDC_ECO_LATE_SINKS)] && $::env(LDC_ECO_LATE_SINKS) eq "1"} {
     source $::env(LDC_ROOT)/flow/rules/late_sinks.tcl
+    set edited 1
+  }
+  if {[info exists ::env(LDC_ECO_SLEW_NETS)] && $::env(LDC_ECO_SLEW_NETS) eq "1"} {
+    source $::env(LDC_ROOT)/flow/rules/slew_nets.tcl
+    set edited 1
+  }
+  if {$edited} {
     estimate_parasitics -placement
     dict for {corner spef} $spefs {
       read_spef -corner $corner $spef
