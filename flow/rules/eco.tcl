@@ -102,18 +102,24 @@ if {[info exists ::env(LDC_ECO_SETUP_MARGIN)] && $::env(LDC_ECO_SETUP_MARGIN) ne
   set setup_margin $::env(LDC_ECO_SETUP_MARGIN)
 }
 
-# One repair pass: slew, setup and hold repair, legalization of the new and
-# resized cells, and the incremental global route of the nets they touch.
-# The resizer times each net it changes with the placement estimate, which
-# read 120 ps against 339 ps of extracted slew on a net into two lanes in
-# run top_19, so it counts such nets repaired too early.
-proc eco_repair {setup_margin} {
-  global_route -start_incremental
+# Each instance's master, taken at the start of a pass: the cells that a
+# pass adds or resizes, the slew nets' buffers among them, are the ones that
+# its legalization moves. Taken after those buffers, the round of run top_22
+# held them unlegalized where they were inserted (DPL-0006 on 130 cells).
+proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  return $masters
+}
 
+# One repair pass: slew, setup and hold repair, legalization of the new and
+# resized cells, and the end of the incremental global route that the pass
+# started. The resizer times each net it changes with the placement
+# estimate, which read 120 ps against 339 ps of extracted slew on a net into
+# two lanes in run top_19, so it counts such nets repaired too early.
+proc eco_repair {setup_margin masters} {
   repair_design -verbose
 
   # No buffer removal: in the third pass of run top_21 it stopped the round
@@ -265,27 +271,28 @@ if {[info exists ::env(LDC_ECO_PASSES)] && $::env(LDC_ECO_PASSES) ne ""} {
 }
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set before [net_signatures]
+  set masters [cell_masters]
+
+  # The incremental global route starts ahead of every edit of the pass, so
+  # that it routes the nets of the late leaves and the slew nets' buffers too.
+  global_route -start_incremental
 
   # Input capture registers onto later leaves, and a buffer on each net
-  # over the slew aim in the extraction. Both edit the database, so the
-  # estimate and the extraction are read again after them.
-  set edited 0
-  if {[info exists ::env(LDC_ECO_LATE_SINKS)] && $::env(LDC_ECO_LATE_SINKS) eq "1"} {
-    source $::env(LDC_ROOT)/flow/rules/late_sinks.tcl
-    set edited 1
-  }
-  if {[info exists ::env(LDC_ECO_SLEW_NETS)] && $::env(LDC_ECO_SLEW_NETS) eq "1"} {
-    source $::env(LDC_ROOT)/flow/rules/slew_nets.tcl
-    set edited 1
-  }
-  if {$edited} {
+  # over the slew aim in the extraction. Each edits the database, so the
+  # estimate and the extraction are read again after it; the resizer's
+  # commands refuse to run on nets changed after the estimate (EST-0104, in
+  # the first round of run top_22 when the buffers followed the late leaves
+  # without it).
+  foreach {name script} {LDC_ECO_LATE_SINKS late_sinks.tcl LDC_ECO_SLEW_NETS slew_nets.tcl} {
+    if {![info exists ::env($name)] || $::env($name) ne "1"} continue
+    source $::env(LDC_ROOT)/flow/rules/$script
     estimate_parasitics -placement
     dict for {corner spef} $spefs {
       read_spef -corner $corner $spef
     }
   }
 
-  eco_repair $setup_margin
+  eco_repair $setup_margin $masters
   eco_route $before $pass
   eco_extract $pass
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

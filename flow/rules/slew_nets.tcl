@@ -8,28 +8,46 @@
 # at _104857_/B). The repair therefore counted such nets repaired, and they
 # stayed over the 320 ps sign-off bar through every pass. Here each signal
 # net with a pin over the current max transition in the extraction that the
-# session holds gets a buffer after its driver, halfway between the driver
-# and its loads' centre, so that the wire is split and the far part has a
-# strong driver. Clock nets are left to the tree and only reported. The
-# caller estimates again and reads the extraction again after this script.
+# session holds, and under it with the placement estimate, gets a buffer
+# after its driver, halfway between the driver and its loads' centre, so
+# that the wire is split and the far part has a strong driver. Clock nets
+# are left to the tree and only reported. The caller reads the extraction
+# again after this script.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Pins over the limit, from the violators' table. Every line of the table
 # is read: a line that is neither a heading, a rule nor a pin row stops the
 # round.
-with_output_to_variable text {report_check_types -max_slew -violators}
-set over {}
-foreach line [split $text "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] ||
-      [regexp {^-+$} $line]} continue
-  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
-    lappend over [list $pin $slew]
-    continue
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set found [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] ||
+        [regexp {^-+$} $line]} continue
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+      dict set found $pin $slew
+      continue
+    }
+    utl::error FLW 970 "Slew nets: unread line in the slew violators' table: $line"
   }
-  utl::error FLW 970 "Slew nets: unread line in the slew violators' table: $line"
+  return $found
 }
+
+# Pins over the limit in the extraction that the placement estimate reads
+# under it: the repair would leave those.
+set extracted [slew_violators]
+estimate_parasitics -placement
+set estimated [slew_violators]
+set over {}
+dict for {pin slew} $extracted {
+  if {![dict exists $estimated $pin]} {
+    lappend over [list $pin $slew]
+  }
+}
+utl::info FLW 978 [format "Slew nets: %d pins over the limit in the extraction, %d with the estimate, %d only in the extraction." \
+  [dict size $extracted] [dict size $estimated] [llength $over]]
 
 # Nets of those pins, each with its worst pin. A pin is an instance's pin
 # (INSTANCE/PIN, where the instance's flattened name may hold a '/' too) or a
@@ -124,4 +142,4 @@ dict for {key entry} $nets {
     $key $name $slew $bx $by [llength $loads]]
   incr index
 }
-utl::info FLW 977 "Slew nets: $index nets split, $clocks clock nets left, [llength $over] pins over the limit."
+utl::info FLW 977 "Slew nets: $index nets split, $clocks clock nets left."
