@@ -18,8 +18,11 @@ free for chip routing across the block.
 Figures measured on a layout name their run. Those of run ``top_19`` were
 read from the database of its ECO round (RTL of commit e83609b), whose
 lanes are those of the ECO round of run ``lane_11``; the clock arrivals,
-outline, pins and straps come from ``make figures-top``. Each figure will be
-replaced by that of the next routed run.
+outline, pins and straps come from ``make figures-top``. Run ``top_22``
+(the same RTL, lanes of run ``lane_12``) is the latest routed top; where a
+section gives its figures it names it, and the other figures are still
+those of ``top_19``. Each figure will be replaced by that of the next routed
+run.
 
 1.1 Views
 ---------
@@ -261,10 +264,11 @@ drops of the two levels add (Likasite-LDC Specification, section 10.3). The
 lane measures 0.477% on VDD and 0.561% on VSS in the ECO round of run
 ``lane_11`` (est.), both worst at a clock tree buffer at a row end without
 a via stack. The lane of run ``lane_12``, which keeps those row ends free
-of cells, measures 0.322% and 0.338% (est.), but the top has not yet been
-rebuilt on it. Sign-off measured the
-top on the ECO round of run ``top_19``, with each lane drawing its 99.1 mW
-(467 mW in all), at 2.17% on VDD and 1.61% on VSS (est.), within the 2.5%
+of cells, measures 0.322% and 0.338% (est.), and the top of run ``top_22``
+is built on it. Sign-off measured the
+top on the ECO round of run ``top_22``, with each lane drawing its 99.1 mW
+(467 mW in all), at 2.17% on VDD and 1.69% on VSS (est.; run ``top_19``:
+2.17% and 1.61%), within the 2.5%
 share. The sign-off
 analysis feeds each lane at the middle of each of its M6 pins, so the
 stubs over the lanes carry that current from there; with one stub pair
@@ -392,7 +396,7 @@ Every scan flop has an inverting output only, and no chain holds another
 inverter, so the chains of odd length (0 to 2, 4 to 6 and 8) invert and
 the others do not. The synchronizers' flops are on no chain. The shift
 simulation passes through all nine chains on the netlists of runs
-``top_14`` and ``top_19`` (ECO rounds).
+``top_14``, ``top_19`` and ``top_22`` (ECO rounds).
 
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high, and
 the tester holds ``rst_n`` and ``presetn`` inactive. ``scan_en`` may change
@@ -402,32 +406,27 @@ only while both clocks are stopped, and it must be low in functional mode.
 ============
 
 The block is not signed off. The sign-off command's whole run on the ECO
-round of run ``top_19`` found LVS, equivalence with the synthesized
-netlist, the RTL comparison, crossings, structure, the clocks (the port
-registers' skew included), hold, power, the static drop, routing and the
-grid passing. The items still open are given in plain terms in the
-following table, with the run that measured each. Timing figures on paths
-through a memory are estimates.
+round of run ``top_22`` found setup, hold, slew, DRC, LVS, equivalence with
+the synthesized netlist, the RTL comparison, crossings, structure, power,
+the static drop, routing and the grid passing. The items still open are
+given in plain terms in the following table, with the run that measured
+each. Timing figures on paths through a memory are estimates.
 
 ====================  ========================================================
 Item                  State
 ====================  ========================================================
-Setup at SS           misses by 9.7 ps on 13 endpoints (``top_19`` ECO round),
-                      the gaze input paths into ``u_gaze_capture0``. Hold is
-                      met in every mode and corner. Flat timing through both
-                      levels misses the same paths by 21.1 ps.
-Slew                  two pins at 338.6 and 330.0 ps against 320 ps at SS
-                      (``top_19`` ECO round), one of them on a reset limit
-                      net that runs to two lanes across the spine.
+Clock skew            the AXI port registers: 89 of 466 lie more than
+                      45.45 ps from their mean arrival, up to 69.3 ps at SS;
+                      the flat tree through both levels has 112.1 ps of skew
+                      against 100 ps, its latest registers at the spine's
+                      north end (``top_22`` ECO round). Flat setup and hold
+                      through both levels are met in both modes at SS and FF.
 Hand-off Liberty      the clock to output arcs of the gaze ready outputs
                       read 5.2 to 10.5 ps under the routed timing, over the
                       read-back check's 1% bar (``top_19`` views).
-Static IR drop, lane  VSS 0.561% against 0.5%, at a clock tree buffer
-                      at the west end of a row segment beside a bank
-                      (``lane_11`` ECO round, est.).
-Clock trunk layers    150.62 um of trunk wire on M2 to M4 in the top
-                      (``top_19`` ECO round) and 115.35 um in the lane
-                      (``lane_11`` ECO round).
+Clock trunk layers    168.53 um of trunk wire on M2 to M4 in the top
+                      (``top_22`` ECO round) and 123.48 um in the lane
+                      (``lane_12`` ECO round).
 Steepest lines        issue 61.1% against 95% from 768 x 768 buffers (bench).
                       While this run fails, coverage and mutants are not
                       judged.

@@ -54,3 +54,5 @@ top_19,ldc_top,e83609b (flow 11a129d; lane views of lane_11's ECO round),6 GDS (
 top_20,ldc_top,e83609b (flow ffb3f98: ECO repair timed with the placement estimate; lane views of lane_11's ECO round),6 ECO round on top_19's routed base (two passes; own extraction -17.7 then -11.8 ps and 16 slew pins; stopped in the final report; not signed off),-11.8,,8.2,,,,top_21_eco_sources.rst
 top_21,ldc_top,e83609b (flow aa66a3d: late leaves for input capture registers; three passes; lane views of lane_11's ECO round),6 ECO round on top_19's routed base (first attempt stopped by the kernel at 31 GB beside lane_12; second: -23.2 then -10.1 ps and 16 slew pins; third pass stopped on a segmentation fault in the setup repair; database lost),-10.1,,8.2,,,,top_21_eco_sources.rst
 lane_12,ldc_lane,3df33e4 (flow 806d998: row-end placement blockages; ECO round of 4a736d4: placement estimate, no buffer removal),6 GDS (second checkout; first detailed routing stopped beside top_21; routed again alone; ECO round of one pass; whole sign-off SIGNOFF FAIL only on the static drop's stale pending row; VDD 0.322% and VSS 0.338%),5.1,0,5.5,0,0,10059.5,top_21_eco_sources.rst
+top_22a,ldc_top,e83609b (flow: gaze region with the west channel's end open; lane views of lane_12's ECO round),4 CTS (stopped: APB registers and a counter's carry chain drawn into the open channel end; tree repair stalled at -351.5 ps),,,,,,,top_22_gaze_region.rst
+top_22,ldc_top,e83609b (flow ca471b4 and ef0fffb: gaze region under the channel's blockage; slew buffers in the ECO round; lane views of lane_12's ECO round),6 GDS (routed base -72.0 ps; ECO round of two passes with ECO_PASSES=2 after two rounds stopped before routing; whole sign-off SIGNOFF FAIL on the AXI port registers' skew and the stale slack and slew pending rows; flat tree skew 112.1 ps),10.0,0,8.0,0,0,11883.5,top_22_gaze_region.rst

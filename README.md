@@ -16,13 +16,15 @@ The picture is the routed lane of run `lane_12` (ECO round): the eight
 tile-cache banks stand in two groups in the west half, each pair of columns
 facing a shared channel, and the map and filter pipeline fills the east half
 up to the port edge that faces the spine. The red strips are the placement
-blockages at the row ends without a via stack. The lane of run `lane_11`,
-which the top of run `top_19` reads, is drawn in `runs/lane_10_routed.png`
-(run `lane_10`, which `lane_11` rebuilt). The routed top of run `top_19`
-(ECO round) is in `runs/top_19_routed.png`: the four lanes around the spine,
-the staging buffers at its north end and the merges at its south end
-(earlier tops in `runs/top_17_routed.png`, `runs/top_14_routed.png`, `runs/top_13_routed.png`, `runs/top_12_routed.png`,
-`runs/top_11_routed.png` and `runs/top_07_placed.png`).
+blockages at the row ends without a via stack. The top of run `top_22`
+reads this lane's views. The routed top of run `top_22` (ECO round) is in
+`runs/top_22_routed.png`: the four lanes around the spine, the staging
+buffers at its north end, the merges at its south end and the gaze capture
+at the west end of the channel between lanes 0 and 2 (earlier tops in
+`runs/top_19_routed.png`, `runs/top_17_routed.png`, `runs/top_14_routed.png`,
+`runs/top_13_routed.png`, `runs/top_12_routed.png`, `runs/top_11_routed.png`
+and `runs/top_07_placed.png`; the lane of run `lane_11`, which `top_19`
+read, in `runs/lane_10_routed.png`).
 
 **Status: not signed off.** The specification, models, RTL and bench are
 complete. Eleven of the bench's twelve runs pass; the steepest lines' issue
@@ -44,43 +46,37 @@ insertion and 33.1 ps of skew at SS, within its share of the flat budget.
 Its whole `signoff run` ends SIGNOFF FAIL only on the static drop's pending
 row, under which nothing failed any more (removed). Its open items are
 123.48 um of clock trunk wire below M5 and the bench items above. The top
-has not been rebuilt on it. The top of run `top_19` reads the views of run
-`lane_11` (RTL 3df33e4, flow 09d51b8), whose figures repeat `lane_10`'s.
+of run `top_22` reads its views.
 
-The top's latest run is `top_19` (RTL of commit e83609b, flow of commit
-11a129d, lanes of run `lane_11`'s ECO round; record
-`runs/top_19_tree_leaves.rst`). Against run `top_17` each spine memory
-takes a leaf buffer of its own (a memory clock pin loads 25 fF and had
-slowed the register leaf it shared), a register far from its leaf moves to
-a nearer leaf before it gets a buffer, and the ECO round extracts its
-routed result after each pass, in a session of its own, and repairs again
-from that extraction. It routed with no violation. The sign-off command's
-whole run on its ECO round passes the port registers' skew (run `top_17`:
-54.6 ps against 45.45 ps), LVS, the static drop, routing and the RTL
-comparison; setup misses by 9.7 ps on 13 endpoints, the gaze input paths
-into `u_gaze_capture0` (the `u_broadcaster1` paths of `top_17` meet), hold
-is met, and two pins exceed the 320 ps slew bar (338.6 ps). Its clock
-check failed only on the port skew's pending row, now removed. Flat timing
-through both levels holds 455.1 ps of insertion and 67.4 ps of skew at SS
-(run `top_17`: 101.8 ps), and misses setup by 21.1 ps on the same gaze
-paths. The scan shift simulation passes through all nine chains. The
-hand-off views were built; their read-back check fails on the clock to
-output arcs of the two gaze ready outputs (5.2 to 10.5 ps against a 1%
-bar), a listed miss.
-
-Two later ECO rounds on `top_19`'s routed base read no better in their own
-extraction and were not signed off (record `runs/top_21_eco_sources.rst`).
-Run `top_20` timed the nets that its repair changes with the placement
-estimate, where the round had used wire load models without wire, and ended
-at -11.8 ps. Run `top_21` also moved input capture registers that miss setup
-to later leaves of their tree. It ended its second pass at -10.1 ps, and its
-third pass stopped on a segmentation fault in the setup repair, which now
-runs without buffer removal (run on the lane's round of `lane_12`, not yet on the top). The estimate that the repair
-uses reads about a third of the extracted slew on the nets that stay over
-the bar (120.4 ps against 338.6 ps on `_073353_/Y`). `top_19` therefore
-stays the top's best routed database. The committed flow now differs from
-the flows that built `lane_11` and `top_19` in the ECO round and in the
-lane's row-end blockages, which run `lane_12` carries.
+The top's latest run is `top_22` (RTL of commit e83609b, flow of commits
+ca471b4 and ef0fffb, lanes of run `lane_12`'s ECO round; record
+`runs/top_22_gaze_region.rst`). Against run `top_19`, the gaze capture
+registers, the gaze ports' reset synchronizers and the logic between them
+and the gaze ports stand in a region at the west end of the channel
+between lanes 0 and 2, beside their ports, where `top_19` had them in the
+spine 220 um away; and each ECO pass buffers halfway the nets that are over
+the slew aim in its extraction but not in the placement estimate that its
+repair uses. Its ECO round ran two passes (`ECO_PASSES=2` on the command
+line; the committed default is three). The sign-off command's whole run on
+it ends SIGNOFF FAIL: setup (+10.0 ps at SS), hold (+8.0 ps at FF) and slew
+(worst 297.6 ps) now meet, and their checks failed only on the pending rows
+left from `top_19`, which nothing failed under and which were removed after
+the run; DRC, LVS, the static drop (VDD 2.17%, VSS 1.69%), routing,
+equivalence and the RTL comparison pass. The clock check fails on the AXI
+port registers' skew (89 of 466 over 45.45 ps, worst 69.3 ps), and the
+levels check on the lane's recorded report (run `lane_12`, which failed only
+on its stale static drop row; not run again). Flat timing
+through both levels meets setup and hold in both modes at SS and FF, and
+fails on the tree's skew, 112.1 ps against 100 ps, with the latest register
+at the spine's north end on one of the 31 leaf buffers of a single
+last-level tree buffer (`top_19`: 67.4 ps). The scan shift simulation
+passes through all nine chains. The hand-off views were built on it, and
+their read-back check fails on the clock to output of `pix1_valid` at TT
+and FF (22.28 and 16.88 ps under the routed timing), a listed miss; the gaze
+ready arcs that failed on `top_19`'s views pass. Run `top_19` (views of `lane_11`) remains
+on record with setup -9.7 ps on the gaze paths, two slew pins and the tree
+within its bar; the ECO rounds `top_20` and `top_21` on its base are in
+`runs/top_21_eco_sources.rst`.
 
 ## Targets and measured results
 
@@ -100,26 +96,26 @@ are estimates.
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles | met | bench `workload`, commit d50d62c |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
 | Core clock, lane, routed | 909 ps | setup +5.1 ps at SS, hold +5.5 ps (sign-off, routed, after the ECO round); run `lane_11`, read by the top: +4.3 ps and +6.5 ps | met | run `lane_12` ECO round (RTL 3df33e4, flow 806d998, ECO script 4a736d4, on 14 threads), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_19` after its ECO round: setup -9.7 ps on 13 endpoints, the gaze input paths into `u_gaze_capture0` (57.7 ps in all); hold met; two pins over the 320 ps slew bar (worst 338.6 ps); routed base -23.3 ps (ORFS final report); run `top_17`: -16.9 ps on 2 endpoints and eight slew pins; ECO rounds of runs `top_20` and `top_21` on the same base, not signed off: -11.8 and -10.1 ps in their own extraction | open | run `top_19` (RTL e83609b, flow 11a129d, lanes of run `lane_11`), whole sign-off, `runs/top_19_tree_leaves.rst`; `runs/top_21_eco_sources.rst` |
+| Core clock, top | 909 ps | run `top_22` after its ECO round: setup +10.0 ps at SS, hold +8.0 ps at FF, worst slew 297.6 ps (sign-off); routed base -72.0 ps (ORFS final report); run `top_19`: -9.7 ps on 13 gaze input endpoints and two pins over the 320 ps bar | met | run `top_22` (RTL e83609b, flow ef0fffb, lanes of run `lane_12`), whole sign-off, `runs/top_22_gaze_region.rst` |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
 | Top size | 15,000 cells (planned 126,000 at RTL freeze) | 73,935 cells at synthesis with buffers, 64,865 without buffers and ties | within the planned size | run `top_14` (e83609b), whole sign-off |
 | Lane utilization, routed | 52% | 51.8% (the same in run `lane_11`) | met | run `lane_12` ECO round |
-| SLVT share | at most 28% of cells | lane 12.7%, top 11.7%, chip 12.5% of 367,577 cells, routed | met | runs `lane_11` and `top_19` ECO rounds |
+| SLVT share | at most 28% of cells | lane 12.7%, top 11.4%, chip 12.4% of 370,418 cells, routed | met | runs `lane_12` and `top_22` ECO rounds |
 | Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 33.1 ps slow, 40.3 ps fast (run `lane_11`: 30.0 and 35.5 ps); port registers within their bar at sign-off | met | run `lane_12` ECO round, `make own-checks-lane` and sign-off |
-| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_19` (ECO round): 455.1 ps and 67.4 ps slow, 324.4 ps and 75.5 ps fast (run `top_17`: 101.8 ps slow); the AXI port registers within their bar at sign-off; flat setup -21.1 ps at SS on the gaze input paths; lane alone 285.4 ps and 30.0 ps slow | met (tree), open (flat setup) | runs `lane_11` and `top_19` ECO rounds, `make flat-sta-top` and sign-off |
+| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_22` (ECO round): 535.7 ps and 112.1 ps slow, 380.5 ps and 111.8 ps fast, the latest register at the spine's north end on one of the 31 leaf buffers of one last-level tree buffer; 89 AXI port registers over their bar at sign-off; flat setup and hold met in both modes at SS and FF (func SS +5.1 ps and +10.1 ps); run `top_19`: 455.1 ps and 67.4 ps slow, flat setup -21.1 ps on the gaze paths; lane alone 281.0 ps and 33.1 ps slow | open (tree skew), met (flat setup and hold) | runs `lane_12` and `top_22` ECO rounds, `make flat-sta-top` and sign-off |
 | Static IR drop, lane | 0.5% of the 3% | VDD 0.322%, VSS 0.338% (est.) with placement blockages at the row ends without a via stack; run `lane_11`, read by the top: VSS 0.561% and VDD 0.477% at a tree buffer at such a row end (0.985% in run `lane_07` beside the banks' grid halo) | met on `lane_12` | run `lane_12` ECO round, whole sign-off; `runs/top_21_eco_sources.rst` |
-| Static IR drop, top | 2.5% of the 3% | VDD 2.17%, VSS 1.61% (sign-off analysis log) from the specification's bump sources with each lane drawing its 99.1 mW (est.); run `top_17`: 2.175% and 1.614%; run `top_13`: 6.03% and 4.52% with the sparser grid | met | run `top_19` ECO round, whole sign-off |
-| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 123.48 um on 77 nets in the lane (115.35 um on 85 nets in runs `lane_10` and `lane_11`, 236.5 um in run `lane_07`), 150.62 um on 102 nets in the top (155.46 um in run `top_17`, 332.6 um in run `top_11`) | open | runs `lane_12` and `top_19` ECO rounds |
-| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_12` (and `lane_11`) and `top_19` ECO rounds |
-| M7 reserve on the top | a third free | all 2,660 reserved tracks free; 97.6% of all M7 tracks free of signal and clock wiring | met | run `top_19` ECO round |
-| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops; top: 9 chains through the four lanes; both on the routed netlists | met | `make scan-shift` on the ECO rounds of runs `lane_11` and `top_19`, and the lane's again on `lane_12` |
+| Static IR drop, top | 2.5% of the 3% | VDD 2.17%, VSS 1.69% (sign-off analysis log) from the specification's bump sources with each lane drawing its 99.1 mW (est.); run `top_19`: 2.17% and 1.61%; run `top_13`: 6.03% and 4.52% with the sparser grid | met | run `top_22` ECO round, whole sign-off |
+| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 123.48 um on 77 nets in the lane (115.35 um on 85 nets in runs `lane_10` and `lane_11`, 236.5 um in run `lane_07`), 168.53 um on 103 nets in the top (150.62 um in run `top_19`, 332.6 um in run `top_11`) | open | runs `lane_12` and `top_22` ECO rounds |
+| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_12` and `top_22` ECO rounds |
+| M7 reserve on the top | a third free | all 2,660 reserved tracks free; 95.8% of all M7 tracks free of signal and clock wiring (`top_19`: 97.6%) | met | run `top_22` ECO round |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops; top: 9 chains through the four lanes, 45,583 flops; both on the routed netlists | met | `make scan-shift` on the ECO rounds of runs `lane_12` and `top_22` |
 | Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of e83609b |
 | Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | built by `make views` on the ECO rounds of runs `lane_11` and `top_19`; `make check-views-lane` passes; `make check-views-top` fails on 5 Liberty arcs, the gaze ready outputs' clock to output 5.2 to 10.5 ps under the routed timing against a 1% bar (every other arc, the LEF, netlist and SDC pass); `make figures-top` wrote the integration notes' figures | open (top Liberty, 5 arcs) | runs `lane_11` and `top_19` ECO rounds |
-| Continuous integration | about 20 minutes | whole `.ci/run` 25 min 4 s from a clean clone with an empty HOME beside the top's ECO round (23 min 3 s on 0e200f8 with the machine otherwise idle, 22 min 26 s on e61b45d beside the top's detailed routing) | near | `.ci/run`, commit aa66a3d |
-| Sign-off | SIGNOFF PASS at every level | lane ECO round of run `lane_12`: SIGNOFF FAIL, 23 checks pass, failed only the static drop's pending row, which nothing failed under and which was removed after the run (run `lane_11`: SIGNOFF OPEN, 23 checks pass); top ECO round of run `top_19`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, the RTL comparison and routing among them), failed the clock check only on the port skew's pending row, which nothing failed under and which was removed after the run; open setup, slew, the lane level and the bench items; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (lane flow 806d998 with the ECO script of 4a736d4, top flow 11a129d); `signoff/pending`; release run of commit 8b6fac8 |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | top: built by `make views-top` on the ECO round of run `top_22`; `make check-views-top` fails on 2 Liberty arcs, the clock to output of `pix1_valid` at TT and FF (22.28 and 16.88 ps under the routed timing against a 1% bar; within it at SS); every other arc, among them the gaze ready arcs that failed on `top_19`'s views, the LEF, netlist and SDC pass; `make figures-top` wrote its figures; lane: built and checked (pass) on the ECO round of run `lane_11` | open (top Liberty, 2 arcs) | runs `lane_11` and `top_22` ECO rounds |
+| Continuous integration | about 20 minutes | whole `.ci/run` 28 min 35 s from a clean clone with an empty HOME beside the top's ECO round (25 min 4 s on aa66a3d beside another ECO round, 23 min 3 s on 0e200f8 with the machine otherwise idle) | near | `.ci/run`, commit ef0fffb |
+| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_22`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, equivalence, the RTL comparison and routing among them); failed the clock check on the AXI port registers' skew, the slack and electrical checks only on the pending rows left from run `top_19`, which nothing failed under and which were removed after the run, and the levels check on the lane's recorded report (run `lane_12`, FAIL only on its stale static drop row); lane ECO round of run `lane_12`: SIGNOFF FAIL, 23 checks pass, failed only the static drop's pending row, which nothing failed under and which was removed after the run; open the bench items at both levels; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (lane flow 806d998 with the ECO script of 4a736d4, top flow ef0fffb); `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
 
