@@ -133,7 +133,8 @@ the pending rows that ``top_19`` had left for them, under which nothing
 failed, and the rows were removed after the run. The clock check fails on
 the AXI port registers' skew, and the levels check on the lane's recorded
 report (run ``lane_12``, which failed only on its own stale static drop
-row; the lane's sign-off was not run again). DRC (323 of 1,612 windows, as
+row). The lane's sign-off, run again after the top's, ends SIGNOFF OPEN
+with 24 checks passing, open only on the bench items. DRC (323 of 1,612 windows, as
 the command draws them), LVS, the static drop, routing, equivalence and the
 RTL comparison pass; the bench, coverage, mutants and gate simulation stay
 open on the steepest lines' run, as at every level.

@@ -43,8 +43,9 @@ drop is met on both rails (VDD 0.322%, VSS 0.338%; run `lane_11`: VSS
 0.561%). Setup (+5.1 ps), hold (+5.5 ps), slew, the port registers' skew,
 DRC, LVS and equivalence pass, and the lane's tree has 281.0 ps of
 insertion and 33.1 ps of skew at SS, within its share of the flat budget.
-Its whole `signoff run` ends SIGNOFF FAIL only on the static drop's pending
-row, under which nothing failed any more (removed). Its open items are
+Its first whole `signoff run` ended SIGNOFF FAIL only on the static drop's
+pending row, under which nothing failed any more (removed); run again, it
+ends SIGNOFF OPEN with 24 checks passing, open only on the bench items. Its open items are
 123.48 um of clock trunk wire below M5 and the bench items above. The top
 of run `top_22` reads its views.
 
@@ -64,8 +65,9 @@ left from `top_19`, which nothing failed under and which were removed after
 the run; DRC, LVS, the static drop (VDD 2.17%, VSS 1.69%), routing,
 equivalence and the RTL comparison pass. The clock check fails on the AXI
 port registers' skew (89 of 466 over 45.45 ps, worst 69.3 ps), and the
-levels check on the lane's recorded report (run `lane_12`, which failed only
-on its stale static drop row; not run again). Flat timing
+levels check on the lane's recorded report (run `lane_12`'s first sign-off,
+which failed only on its stale static drop row; the lane's sign-off run
+again after the top's ends SIGNOFF OPEN, 24 checks passing). Flat timing
 through both levels meets setup and hold in both modes at SS and FF, and
 fails on the tree's skew, 112.1 ps against 100 ps, with the latest register
 at the spine's north end on one of the 31 leaf buffers of a single
@@ -115,7 +117,7 @@ are estimates.
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | top: built by `make views-top` on the ECO round of run `top_22`; `make check-views-top` fails on 2 Liberty arcs, the clock to output of `pix1_valid` at TT and FF (22.28 and 16.88 ps under the routed timing against a 1% bar; within it at SS); every other arc, among them the gaze ready arcs that failed on `top_19`'s views, the LEF, netlist and SDC pass; `make figures-top` wrote its figures; lane: built and checked (pass) on the ECO round of run `lane_11` | open (top Liberty, 2 arcs) | runs `lane_11` and `top_22` ECO rounds |
 | Continuous integration | about 20 minutes | whole `.ci/run` 28 min 35 s from a clean clone with an empty HOME beside the top's ECO round (25 min 4 s on aa66a3d beside another ECO round, 23 min 3 s on 0e200f8 with the machine otherwise idle) | near | `.ci/run`, commit ef0fffb |
-| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_22`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, equivalence, the RTL comparison and routing among them); failed the clock check on the AXI port registers' skew, the slack and electrical checks only on the pending rows left from run `top_19`, which nothing failed under and which were removed after the run, and the levels check on the lane's recorded report (run `lane_12`, FAIL only on its stale static drop row); lane ECO round of run `lane_12`: SIGNOFF FAIL, 23 checks pass, failed only the static drop's pending row, which nothing failed under and which was removed after the run; open the bench items at both levels; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (lane flow 806d998 with the ECO script of 4a736d4, top flow ef0fffb); `signoff/pending`; release run of commit 8b6fac8 |
+| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_22`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, equivalence, the RTL comparison and routing among them); failed the clock check on the AXI port registers' skew, the slack and electrical checks only on the pending rows left from run `top_19`, which nothing failed under and which were removed after the run, and the levels check on the lane's recorded report (run `lane_12`, FAIL only on its stale static drop row); lane ECO round of run `lane_12`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines (its first run, SIGNOFF FAIL only on the static drop's stale pending row, was made before the row was removed; run again after the top's); `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (lane flow 806d998 with the ECO script of 4a736d4, top flow ef0fffb); `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
 
