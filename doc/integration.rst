@@ -421,9 +421,9 @@ Clock skew            the AXI port registers: 89 of 466 lie more than
                       against 100 ps, its latest registers at the spine's
                       north end (``top_22`` ECO round). Flat setup and hold
                       through both levels are met in both modes at SS and FF.
-Hand-off Liberty      the clock to output arcs of the gaze ready outputs
-                      read 5.2 to 10.5 ps under the routed timing, over the
-                      read-back check's 1% bar (``top_19`` views).
+Hand-off Liberty      the clock to output arc of ``pix1_valid`` reads 22.3 ps
+                      (TT) and 16.9 ps (FF) under the routed timing, over the
+                      read-back check's 1% bar (``top_22`` views).
 Clock trunk layers    168.53 um of trunk wire on M2 to M4 in the top
                       (``top_22`` ECO round) and 123.48 um in the lane
                       (``lane_12`` ECO round).

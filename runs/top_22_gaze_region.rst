@@ -40,22 +40,23 @@ Run top_22a: the region's end of the channel opened
 The first attempt also took the channel's soft blockage off the region.
 The placer then filled the open end with APB registers, the APB reset
 synchronizer, part of the table handshake and part of the frame counter
-``u_frame_ctrl.perf_cycles``'s carry chain (368 unnamed gates in all): the
+``u_frame_ctrl.perf_cycles``'s carry chain (with the gaze logic, 368
+unnamed gates stood in the channel's first 30 um): the
 chain's OR gates stood at x = 3 to 220 um, with five repeaters between
 them, and the tree's repair stalled at -351.5 ps on
 ``u_frame_ctrl.perf_cycles[31]`` (-661.4 ps before it). The run was
 stopped in the tree stage. The blockage now covers the whole channel
 again; the region's members and the cells found from the ports are held
-in it while the placer places the rest, and only repair buffers join
-them.
+in it while the placer places the rest, and otherwise only buffers (port
+and repair buffers) join them.
 
 Run top_22 to detailed routing
 ------------------------------
 
-With the blockage back, the region's end of the channel holds the 66
-capture registers, the eight reset synchronizer cells, 220 unnamed gates of
-the ports' logic and the port buffers (gaze and APB), and nothing of the
-APB bank. The tree's repair started at -318.1 ps (top_19: -323.9 ps) and
+With the blockage back, the channel's first 30 um hold the 66 capture
+registers, the two gaze reset synchronizers (14 cells with their tie
+cells), 220 unnamed gates (the ports' logic among them) and the port
+buffers (gaze and APB), and no register of the APB bank. The tree's repair started at -318.1 ps (top_19: -323.9 ps) and
 ended met; the capture registers, now beside their ports, started the hold
 repair at -72.6 ps (hold from the ports, whose budgets count from the mean
 clock arrival), which the repair closed.
@@ -67,8 +68,8 @@ Tree repair, setup WNS before and after     -323.9,       -318.1,
                                             -0.03 ps      +0.01 ps
 Global route overflow                       0             0
 Setup WNS after the repair at global route  +0.1 ps       +0.0 ps
-Hold left at global route (12 ps margin)                  -18.7 ps, 2
-                                                          endpoints
+Hold left at global route (12 ps margin)                  -18.7 ps WNS,
+                                                          -27.0 ps TNS
 Detailed route: violations, time, memory    0, 59 min,    0, 58 min,
                                             30.9 GB       31.5 GB
 Routed base, setup WNS (final report)       -23.3 ps      -72.0 ps
@@ -80,7 +81,8 @@ The routed base's worst path is new: inside ``u_broadcaster0``, from
 420.8 ps: the launch leaf is one of 24 leaf buffers on
 ``clkbuf_6_62__f_clk_regs`` (67.7 fF, within 17 um at the spine's north
 end), and its input net takes 38.0 ps and reaches it at 121.7 ps of slew.
-The same skew stood at global route (-52.0 ps in its report). The tree
+The same launch leaf stood late at global route (557 ps against a capture
+leaf at 425 ps on the worst path of its report, -52.0 ps). The tree
 is not changed in this run.
 
 ECO round of run top_22
@@ -119,10 +121,9 @@ Pins over 320 ps of slew              11                  11
 
 The flow's final report on the round's result reads +10.0 ps of setup.
 Its eleven pins over the slew bar are all ``apb_prdata`` output ports (up
-to 727.0 ps on ``apb_prdata[6]``), each at the end of a net that crosses
-the west channel from the APB bank; the estimate reads them over the aim
-too, so the slew buffers leave them to the repair, which did not buffer
-them. Sign-off's slew check does not list them (below).
+to 727.0 ps on ``apb_prdata[6]``). Neither the slew buffers nor the repair
+buffered them; why was not read. Sign-off's slew check does not list
+them (below).
 
 Sign-off of run top_22
 ----------------------

@@ -117,7 +117,7 @@ are estimates.
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | top: built by `make views-top` on the ECO round of run `top_22`; `make check-views-top` fails on 2 Liberty arcs, the clock to output of `pix1_valid` at TT and FF (22.28 and 16.88 ps under the routed timing against a 1% bar; within it at SS); every other arc, among them the gaze ready arcs that failed on `top_19`'s views, the LEF, netlist and SDC pass; `make figures-top` wrote its figures; lane: built and checked (pass) on the ECO round of run `lane_11` | open (top Liberty, 2 arcs) | runs `lane_11` and `top_22` ECO rounds |
 | Continuous integration | about 20 minutes | whole `.ci/run` 28 min 35 s from a clean clone with an empty HOME beside the top's ECO round (25 min 4 s on aa66a3d beside another ECO round, 23 min 3 s on 0e200f8 with the machine otherwise idle) | near | `.ci/run`, commit ef0fffb |
-| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_22`: SIGNOFF FAIL, 21 checks pass (DRC, LVS, the static drop, equivalence, the RTL comparison and routing among them); failed the clock check on the AXI port registers' skew, the slack and electrical checks only on the pending rows left from run `top_19`, which nothing failed under and which were removed after the run, and the levels check on the lane's recorded report (run `lane_12`, FAIL only on its stale static drop row); lane ECO round of run `lane_12`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines (its first run, SIGNOFF FAIL only on the static drop's stale pending row, was made before the row was removed; run again after the top's); `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (lane flow 806d998 with the ECO script of 4a736d4, top flow ef0fffb); `signoff/pending`; release run of commit 8b6fac8 |
+| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_22`: SIGNOFF FAIL, 21 checks pass (DRC on the 323 of 1,612 windows that the command drew, LVS, the static drop, equivalence, the RTL comparison and routing among them); failed the clock check on the AXI port registers' skew, the slack and electrical checks only on the pending rows left from run `top_19`, which nothing failed under and which were removed after the run, and the levels check on the lane's recorded report (run `lane_12`, FAIL only on its stale static drop row; run alone after the lane's second sign-off, it stays open on the lane's SIGNOFF OPEN); lane ECO round of run `lane_12`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines (its first run, SIGNOFF FAIL only on the static drop's stale pending row, was made before the row was removed; run again after the top's); `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (lane flow 806d998 with the ECO script of 4a736d4, top flow ef0fffb); `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
 
