@@ -377,19 +377,26 @@ module ldc_planner
 
   // Lowest open segment below a column, or lowest of all at a line end and
   // when the window is full. The search is a balanced tree whose last level
-  // follows a register.
+  // follows a register. Each half of that level holds only the index within
+  // its half; the half supplies the index's top bit.
   typedef struct packed {
     logic                any;
     logic [WIN_W-1:0]    index;
     logic [SEGCOL_W-1:0] col;
   } low_t;
 
+  typedef struct packed {
+    logic                any;
+    logic [WIN_W-2:0]    index;
+    logic [SEGCOL_W-1:0] col;
+  } half_t;
+
   logic                   close_all;
   logic [WIN-1:0]         below;
   logic [WIN-1:0]         below_q;
   logic                   low_half;
-  low_t [1:0]             low_pair;
-  low_t [1:0]             low_pair_q;
+  half_t [1:0]            low_pair;
+  half_t [1:0]            low_pair_q;
 
   assign close_all = closing_line || (ctx == CTX_FORCED);
 
@@ -413,7 +420,9 @@ module ldc_planner
         end
       end
     end
-    low_pair = {level[1], level[0]};
+    for (int h = 0; h < 2; h++) begin
+      low_pair[h] = '{level[h].any, level[h].index[WIN_W-2:0], level[h].col};
+    end
   end
 
   assign low_half = !low_pair_q[0].any || (low_pair_q[1].any && low_pair_q[1].col < low_pair_q[0].col);
@@ -586,7 +595,7 @@ module ldc_planner
         end
 
         S_CLOSE_PICK: begin
-          pick  <= low_pair_q[low_half].index;
+          pick  <= {low_half, low_pair_q[low_half].index};
           state <= S_CLOSE_SPAN;
         end
 
