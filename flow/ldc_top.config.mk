@@ -94,7 +94,8 @@ export POST_PDN_TCL        = $(LDC_ROOT)/flow/top/post_pdn.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY       = 0.55
+# The spine's cells at the floorplan's spine density (flow/top_floorplan.py)
+export PLACE_DENSITY       = 0.65
 export GPL_TIMING_DRIVEN   = 0
 export PRE_IO_PLACEMENT_TCL = $(LDC_ROOT)/flow/top/pins.tcl
 # Gaze, APB and their clock and reset (151 pins) share the 10.8 um channel

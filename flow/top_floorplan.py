@@ -20,7 +20,12 @@ TABLE_MASTER = "fakeram7_256x32"
 SITE_NAME = "asap7sc7p5t"
 CORE_MARGIN = 1.08
 SPINE = 50.0
-SPINE_DENSITY = 0.55
+# At 0.55 the spine of the RTL with the broadcasters' read-ahead buffers came
+# out 94.8 um wide and the die 160,540 um2, over its 157,000 um2 goal; its
+# routed cells filled 58.6% of the spine beside the memories (run top_23).
+# At 0.65 the spine is 81.6 um wide and the die 156,537 um2 (run top_24),
+# and global placement spreads the spine's cells at 73% of its free area.
+SPINE_DENSITY = 0.65
 ROUTED_GROWTH = 1.16
 LANE_CHANNEL = 10.0
 # The staging channel holds both buffers' pin edges. At 10 um, with 12 um

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl : top tree latency, memories and remote clock sinks
+# post_cts.tcl : top tree latency, memories, remote leaves and sinks
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -327,6 +327,11 @@ if {[llength $joined] != 3} {
 }
 utl::info FLW 912 "Clock tree: memories on leaf buffers of their own: [join $joined {, }]."
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Remote leaf groups
+# ----------------------------------------------------------------------------
+source $::env(LDC_ROOT)/flow/top/remote_leaves.tcl
 
 # ----------------------------------------------------------------------------
 # Remote sinks
