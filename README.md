@@ -30,10 +30,10 @@ read, in `runs/lane_10_routed.png`).
 complete. Eleven of the bench's twelve runs pass; the steepest lines' issue
 rate (70.86% against 95%) fails as a listed miss after a fourth attempt at
 its cause, and while it fails the sign-off command judges neither coverage
-nor mutants. The RTL was frozen at commit e645ca7; four later changes, the
+nor mutants. The RTL was frozen at commit e645ca7; five later changes, the
 table handshake fix, the distributed core reset, the registers kept under
-their RTL names and the mends of six defects found at the top's ports,
-followed from failing bench runs and sign-off reports (section RTL freeze).
+their RTL names, the mends of six defects found at the top's ports and the
+planner's search register without a constant bit, followed from failing bench runs and sign-off reports (section RTL freeze).
 The layout runs named below were made on the RTL before the six mends,
 except where a run says otherwise.
 
@@ -132,7 +132,7 @@ are estimates.
 | Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_12` and `top_22` ECO rounds |
 | M7 reserve on the top | a third free | all 2,660 reserved tracks free; 95.8% of all M7 tracks free of signal and clock wiring (`top_19`: 97.6%) | met | run `top_22` ECO round |
 | Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops; top: 9 chains through the four lanes, 45,583 flops; both on the routed netlists | met | `make scan-shift` on the ECO rounds of runs `lane_12` and `top_22` |
-| Four-state reset | no unknown control output | 0 unknown in 84,134 samples over six phases | met | `make reset-xcheck` on the RTL of e83609b |
+| Four-state reset | no unknown control output | 0 unknown in 83,068 samples over six phases | met | `make reset-xcheck` on the RTL of 0adcb0a |
 | Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
@@ -201,6 +201,15 @@ cells at synthesis. A lens beyond the planner's bound (a pair whose colors
 span more than eight segments, or source columns that fall along a line)
 still closes segments early and can stop the slot ring, a listed miss
 (`planner_bound` in `signoff/pending`).
+
+A fifth change, at commit 0adcb0a, keeps only the index within each half
+in the last register level of the planner's lowest-column search, the half
+itself giving the index's top bit. The upper half's index bit 2 was a
+register always at 1, which synthesis replaced by a tie cell, and the
+sign-off RTL comparison of run `top_23` found it without a partner and the
+planners' `pick[2]` differing. No function changes: the planner bench (417
+frames), the bench's eleven passing runs and the four-state reset
+simulation (0 unknown in 83,068 samples) give the same results.
 
 A candidate change for the steepest lines (six-entry bank write queues and
 eight group buffers in the broadcaster) passed all twelve bench runs before
