@@ -104,9 +104,25 @@ run ``top_24`` superseded it.
 ECO round
 ---------
 
-ECO_ROUND_TEXT
+``make top-eco ECO_PASSES=2`` ran two passes on the routed base (118
+minutes). Its own extraction read setup +1.9 ps, hold +1.1 ps and 14 slew
+pins after the first pass, and setup +3.1 ps, hold +8.2 ps and 10 pins over
+its 320 ps slew aim after the second.
 
 Sign-off
 --------
 
-SIGNOFF_TEXT
+The whole ``signoff run`` on the ECO round (``-j 12``, ``--record``) ends
+SIGNOFF FAIL. Setup, slew, the port registers' skew, the static drop, the
+RTL comparison and the die area goal each fail only on their pending rows
+from run ``top_23``, under which nothing fails any more; those six rows were
+removed after the run, and the run was not made again. DRC, LVS, routing,
+equivalence, power and the constraints pass. The levels check stays open on
+the lane's SIGNOFF OPEN, and the bench, coverage, mutants and gatesim items
+on the steepest lines' run. The gate-level runs now ran on the present top
+RTL: the other eleven runs pass on the synthesized and the routed netlists.
+The mutant check's run without a mutant failed the workload on the RTL as
+Yosys reads it (pixel 4 of line 0: 652 against 618), while the simulator and
+both netlists pass it; its cause was not read, a listed weakness. The own
+checks and the scan shift simulation were started beside the sign-off and
+their results were not read before this record.
