@@ -70,7 +70,9 @@ with no overflow and -9.1 ps of setup, detailed routing with no violation
 report. Its ECO round, own checks, scan shift and hand-off views were not
 run. The whole `signoff run` on the routed base (`-D variant=base`) ends SIGNOFF FAIL with 18 checks passing (DRC on the 329 of 1,643 windows that the command drew, LVS, routing, equivalence and the timing constraints among them): setup -53.0 ps at SS (248 endpoints, worst inside `u_broadcaster0`'s read-ahead buffer) and 481 slew pins, both left for the ECO round; hold meets; the VSS drop is 2.68% against 2.5% at lane 3; the RTL comparison finds `u_planner*.low_pair_q[22]` dropped by synthesis; the die, 160,540 um2, is over its 157,000 um2 goal; the AXI and gaze port registers' skew is open (68 of 466, worst 58.8 ps, against 89 and 69.3 ps on `top_22`); the levels check stays open on the lane's SIGNOFF OPEN.
 
-The top's latest run with an ECO round is `top_22` (RTL of commit e83609b, flow of commits
+Run `top_24` (RTL of commit 0adcb0a, flow of commits a85347e and 6944bd3, lanes of run `lane_13`; record `runs/top_24_closure.rst`, picture `runs/top_24_routed.png`) is the latest top and supersedes `top_23`: spine and placement density 0.65 (die 156,537 um2), the gaze region's leaf groups tapped higher in the tree, the planner's search register without its constant bit. Its ECO round of two passes ends at setup +3.1 ps and hold +8.2 ps in its own extraction. The whole `signoff run` on it ends SIGNOFF FAIL only on six stale pending rows of `top_23` (setup, slew, port skew, VSS drop, RTL comparison, die area), under which nothing fails and which were removed after the run, and stays open on the levels and bench items; DRC, LVS, routing, equivalence and power pass. The run was not made again after the rows were removed, and its own checks, scan shift and views were not read. The targets table below still gives the figures of `top_22` and `top_23` where `top_24` was not read.
+
+The top's latest run with an ECO round before it is `top_22` (RTL of commit e83609b, flow of commits
 ca471b4 and ef0fffb, lanes of run `lane_12`'s ECO round; record
 `runs/top_22_gaze_region.rst`). Against run `top_19`, the gaze capture
 registers, the gaze ports' reset synchronizers and the logic between them
