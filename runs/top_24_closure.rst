@@ -124,5 +124,27 @@ RTL: the other eleven runs pass on the synthesized and the routed netlists.
 The mutant check's run without a mutant failed the workload on the RTL as
 Yosys reads it (pixel 4 of line 0: 652 against 618), while the simulator and
 both netlists pass it; its cause was not read, a listed weakness. The own
-checks and the scan shift simulation were started beside the sign-off and
-their results were not read before this record.
+checks and the scan shift simulation ran beside the sign-off and gave the following (``make -k own-checks-top``, ``make
+scan-shift-top``).
+
+===================================  ==========================================
+Figure (ECO round of top_24)         Result
+===================================  ==========================================
+Setup, SS (sign-off)                 +3.1 ps, ``u_broadcaster0.ent_row2[2]``
+                                     to ``fill_addr[6]``
+Hold, FF (sign-off)                  +8.2 ps
+Slew (sign-off)                      0 pins over 320 ps, worst 301 ps at SS
+Port registers' skew (sign-off)      0 of 466 over 45.45 ps, worst 26.9 ps
+Static drop (sign-off, est.)         VDD 2.14%, VSS 1.98%
+RTL comparison (sign-off)            15,981 of 16,005 next states proved,
+                                     no difference in 64 random runs
+Die area goal (sign-off)             156,537 um2 against 157,000 um2
+Flat tree, SS and FF                 insertion 506.2 and 352.7 ps, skew 78.9
+                                     and 70.2 ps; FLAT_STA PASS
+SLVT share                           top 10.3%, chip 12.1%
+Clock trunks below M5                206.90 um on 149 nets (fail; top_22:
+                                     168.53 um on 103 nets)
+Scan shift                           49,685 flops on chains, SCAN_SHIFT PASS
+===================================  ==========================================
+
+The hand-off views were not built on this run.

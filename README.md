@@ -70,7 +70,7 @@ with no overflow and -9.1 ps of setup, detailed routing with no violation
 report. Its ECO round, own checks, scan shift and hand-off views were not
 run. The whole `signoff run` on the routed base (`-D variant=base`) ends SIGNOFF FAIL with 18 checks passing (DRC on the 329 of 1,643 windows that the command drew, LVS, routing, equivalence and the timing constraints among them): setup -53.0 ps at SS (248 endpoints, worst inside `u_broadcaster0`'s read-ahead buffer) and 481 slew pins, both left for the ECO round; hold meets; the VSS drop is 2.68% against 2.5% at lane 3; the RTL comparison finds `u_planner*.low_pair_q[22]` dropped by synthesis; the die, 160,540 um2, is over its 157,000 um2 goal; the AXI and gaze port registers' skew is open (68 of 466, worst 58.8 ps, against 89 and 69.3 ps on `top_22`); the levels check stays open on the lane's SIGNOFF OPEN.
 
-Run `top_24` (RTL of commit 0adcb0a, flow of commits a85347e and 6944bd3, lanes of run `lane_13`; record `runs/top_24_closure.rst`, picture `runs/top_24_routed.png`) is the latest top and supersedes `top_23`: spine and placement density 0.65 (die 156,537 um2), the gaze region's leaf groups tapped higher in the tree, the planner's search register without its constant bit. Its ECO round of two passes ends at setup +3.1 ps and hold +8.2 ps in its own extraction. The whole `signoff run` on it ends SIGNOFF FAIL only on six stale pending rows of `top_23` (setup, slew, port skew, VSS drop, RTL comparison, die area), under which nothing fails and which were removed after the run, and stays open on the levels and bench items; DRC, LVS, routing, equivalence and power pass. The run was not made again after the rows were removed, and its own checks, scan shift and views were not read. The targets table below still gives the figures of `top_22` and `top_23` where `top_24` was not read.
+Run `top_24` (RTL of commit 0adcb0a, flow of commits a85347e and 6944bd3, lanes of run `lane_13`; record `runs/top_24_closure.rst`, picture `runs/top_24_routed.png`) is the latest top and supersedes `top_23`: spine and placement density 0.65 (die 156,537 um2), the gaze region's leaf groups tapped higher in the tree, the planner's search register without its constant bit. Its ECO round of two passes ends at setup +3.1 ps and hold +8.2 ps in its own extraction. The whole `signoff run` on it ends SIGNOFF FAIL only on six stale pending rows of `top_23` (setup, slew, port skew, VSS drop, RTL comparison, die area), under which nothing fails and which were removed after the run, and stays open on the levels and bench items; DRC, LVS, routing, equivalence and power pass. The run was not made again after the rows were removed, Its own checks pass except the clock trunk rule (206.90 um of trunk wire below M5), flat timing passes (skew 78.9 ps, insertion 506.2 ps at SS), and the scan shift simulation passes; its hand-off views were not built. The targets table gives `top_24`'s figures wherever they were read; the hand-off views were not built on it.
 
 The top's latest run with an ECO round before it is `top_22` (RTL of commit e83609b, flow of commits
 ca471b4 and ef0fffb, lanes of run `lane_12`'s ECO round; record
@@ -121,26 +121,26 @@ are estimates.
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles in both AXI orders | met | bench `workload`, commit 2b528a3 |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
 | Core clock, lane, routed | 909 ps | setup +5.1 ps at SS, hold +5.5 ps (sign-off, routed, after the ECO round); run `lane_11`, read by the top: +4.3 ps and +6.5 ps | met | run `lane_12` ECO round (RTL 3df33e4, flow 806d998, ECO script 4a736d4, on 14 threads), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_23` (RTL of the six mends), routed base without an ECO round: -53.0 ps, TNS -3,162.7 ps, 481 pins over the slew bar (ORFS final report); run `top_22` (earlier RTL) after its ECO round: setup +10.0 ps at SS, hold +8.0 ps at FF, worst slew 297.6 ps (sign-off); routed base -72.0 ps (ORFS final report); run `top_19`: -9.7 ps on 13 gaze input endpoints and two pins over the 320 ps bar | open on the RTL of the six mends (no ECO round yet), met on the earlier RTL | runs `top_23` (RTL 46e7418, flow ccb5973, lanes of run `lane_13`; `runs/top_23_rtl_mends.rst`) and `top_22` (RTL e83609b, flow ef0fffb, lanes of run `lane_12`; whole sign-off, `runs/top_22_gaze_region.rst`) |
+| Core clock, top | 909 ps | run `top_24` after its ECO round (two passes): setup +3.1 ps at SS, hold +8.2 ps at FF, worst slew 301 ps at SS, 0 pins over the 320 ps bar (sign-off); routed base -28.0 ps, TNS -561.4 ps, 509 slew pins (ORFS final report); run `top_23`'s routed base: -53.0 ps | met on `top_24` | run `top_24` (RTL 0adcb0a, flow a85347e, lanes of run `lane_13`; whole sign-off, `runs/top_24_closure.rst`) |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
-| Top size | 15,000 cells (planned 126,000 at RTL freeze) | 92,238 cells at synthesis with buffers (73,935 before the six mends, 64,865 then without buffers and ties) | within the planned size | run `top_23` (46e7418); run `top_14` (e83609b), whole sign-off |
+| Top size | 15,000 cells (planned 126,000 at RTL freeze) | 92,213 cells at synthesis with buffers (73,935 before the six mends, 64,865 then without buffers and ties); die 156,537 um2 against its 157,000 um2 goal (`top_23`: 160,540 um2) | within the planned size and the die goal | run `top_24` (0adcb0a), whole sign-off |
 | Lane utilization, routed | 52% | 51.8% (the same in run `lane_11`) | met | run `lane_12` ECO round |
-| SLVT share | at most 28% of cells | lane 12.7%, top 11.4%, chip 12.4% of 370,418 cells, routed | met | runs `lane_12` and `top_22` ECO rounds |
+| SLVT share | at most 28% of cells | lane 12.7%, top 10.3%, chip 12.1% of 389,272 cells, routed | met | runs `lane_12` and `top_24` ECO rounds, `make own-checks-top` |
 | Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 33.1 ps slow, 40.3 ps fast (run `lane_11`: 30.0 and 35.5 ps); port registers within their bar at sign-off | met | run `lane_12` ECO round, `make own-checks-lane` and sign-off |
-| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_22` (ECO round): 535.7 ps and 112.1 ps slow, 380.5 ps and 111.8 ps fast, the latest register at the spine's north end on one of the 31 leaf buffers of one last-level tree buffer; 89 AXI port registers over their bar at sign-off; flat setup and hold met in both modes at SS and FF (func SS +5.1 ps and +10.1 ps); run `top_19`: 455.1 ps and 67.4 ps slow, flat setup -21.1 ps on the gaze paths; lane alone 281.0 ps and 33.1 ps slow | open (tree skew), met (flat setup and hold) | runs `lane_12` and `top_22` ECO rounds, `make flat-sta-top` and sign-off |
+| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_24` (ECO round): 506.2 ps and 78.9 ps slow, 352.7 ps and 70.2 ps fast; flat setup +3.0 ps and hold +8.7 ps (func, slow), `FLAT_STA PASS`; port registers' skew at sign-off 26.9 ps at most (bar 45.45 ps); run `top_22`: 112.1 ps of skew | met | run `top_24` ECO round, `make flat-sta-top` and sign-off |
 | Static IR drop, lane | 0.5% of the 3% | VDD 0.322%, VSS 0.338% (est.) with placement blockages at the row ends without a via stack; run `lane_11`, read by the top: VSS 0.561% and VDD 0.477% at a tree buffer at such a row end (0.985% in run `lane_07` beside the banks' grid halo) | met on `lane_12` | run `lane_12` ECO round, whole sign-off; `runs/top_21_eco_sources.rst` |
-| Static IR drop, top | 2.5% of the 3% | run `top_23` (routed base, RTL of the six mends): VSS 2.68% at lane 3, VDD within the bar; run `top_22`: VDD 2.17%, VSS 1.69% (sign-off analysis log) from the specification's bump sources with each lane drawing its 99.1 mW (est.); run `top_19`: 2.17% and 1.61%; run `top_13`: 6.03% and 4.52% with the sparser grid | open on `top_23`, met on `top_22` | run `top_23` routed base and run `top_22` ECO round, whole sign-off |
-| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 123.48 um on 77 nets in the lane (115.35 um on 85 nets in runs `lane_10` and `lane_11`, 236.5 um in run `lane_07`), 168.53 um on 103 nets in the top (150.62 um in run `top_19`, 332.6 um in run `top_11`) | open | runs `lane_12` and `top_22` ECO rounds |
-| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 9,895 in the top | met | runs `lane_12` and `top_22` ECO rounds |
-| M7 reserve on the top | a third free | all 2,660 reserved tracks free; 95.8% of all M7 tracks free of signal and clock wiring (`top_19`: 97.6%) | met | run `top_22` ECO round |
-| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops; top: 9 chains through the four lanes, 45,583 flops; both on the routed netlists | met | `make scan-shift` on the ECO rounds of runs `lane_12` and `top_22` |
+| Static IR drop, top | 2.5% of the 3% | run `top_24`: VDD 2.14%, VSS 1.98% from the specification's bump sources with each lane drawing its 99.55 mW (est.); run `top_23`: VSS 2.68% at lane 3; run `top_22`: VDD 2.17%, VSS 1.69% | met | run `top_24` ECO round, whole sign-off |
+| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 123.48 um on 77 nets in the lane, 206.90 um on 149 nets in the top (`top_22`: 168.53 um on 103 nets) | open | runs `lane_12` and `top_24` ECO rounds, `make own-checks-top` |
+| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 12,202 in the top | met | runs `lane_12` and `top_24` ECO rounds |
+| M7 reserve on the top | a third free | all 2,687 reserved tracks free; 93.8% of all M7 tracks free of signal and clock wiring | met | run `top_24` ECO round |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops (run `lane_12`); top: 49,685 flops, all on chains through the four lanes, `SCAN_SHIFT PASS` on the routed netlist of run `top_24` | met | `make scan-shift` on the ECO rounds of runs `lane_12` and `top_24` |
 | Four-state reset | no unknown control output | 0 unknown in 83,068 samples over six phases | met | `make reset-xcheck` on the RTL of 0adcb0a |
 | Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | top: built by `make views-top` on the ECO round of run `top_22`; `make check-views-top` fails on 2 Liberty arcs, the clock to output of `pix1_valid` at TT and FF (22.28 and 16.88 ps under the routed timing against a 1% bar; within it at SS); every other arc, among them the gaze ready arcs that failed on `top_19`'s views, the LEF, netlist and SDC pass; `make figures-top` wrote its figures; lane: built and checked (pass) on the ECO round of run `lane_11` | open (top Liberty, 2 arcs) | runs `lane_11` and `top_22` ECO rounds |
-| Continuous integration | about 20 minutes | whole `.ci/run` 31 min 15 s from a clean clone with an empty HOME beside the top's sign-off (25 min 4 s on 46e7418 beside the top's placement, 23 min 3 s on 0e200f8 with the machine otherwise idle) | near | `.ci/run`, commit 843d4fe |
-| Sign-off | SIGNOFF PASS at every level | routed base of run `top_23` (RTL of the six mends, no ECO round): SIGNOFF FAIL, 18 checks pass (DRC on 329 of 1,643 windows, LVS, routing, equivalence); failed setup (-53.0 ps) and slew (481 pins) before any ECO round, the VSS drop (2.68%), the RTL comparison (`u_planner*.low_pair_q[22]` dropped by synthesis) and the die area goal (160,540 um2); open the port registers' skew (68 of 466, worst 58.8 ps), the levels and the bench items; top ECO round of run `top_22` (earlier RTL): SIGNOFF FAIL, 21 checks pass (DRC on the 323 of 1,612 windows that the command drew, LVS, the static drop, equivalence, the RTL comparison and routing among them); failed the clock check on the AXI port registers' skew, the slack and electrical checks only on the pending rows left from run `top_19`, which nothing failed under and which were removed after the run, and the levels check on the lane's recorded report (run `lane_12`, FAIL only on its stale static drop row; run alone after the lane's second sign-off, it stays open on the lane's SIGNOFF OPEN); lane ECO rounds of runs `lane_12` and `lane_13`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines (`lane_12`'s first run, SIGNOFF FAIL only on the static drop's stale pending row, was made before the row was removed; run again after the top's); `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL, 24 checks pass, failed bench, coverage, mutants, gatesim and the static drop (a release run admits no open item); the top's release run was not made | open | both recorded in `runs/signoff.csv` (lane flow 806d998 with the ECO script of 4a736d4, top flow ef0fffb); `signoff/pending`; release run of commit 8b6fac8 |
+| Continuous integration | about 20 minutes | whole `.ci/run` 28 min 44 s from a clean clone with an empty HOME beside the top's detailed routing (31 min 15 s on 843d4fe) | near | `.ci/run`, commit 6944bd3 |
+| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_24`: SIGNOFF FAIL; every figure of setup, hold, slew, port skew, static drop, the RTL comparison (15,981 of 16,005 next states proved, the rest without a difference in 64 random runs) and the die goal passes, and those checks failed only on six pending rows of `top_23` under which nothing failed (removed after the run; the run was not made again); DRC, LVS, routing, equivalence and power pass; open the levels check (lane SIGNOFF OPEN) and the bench, coverage, gatesim and mutant items (the mutant check ends in an error: its run without a mutant fails the workload on the RTL as Yosys reads it); lane ECO rounds of runs `lane_12` and `lane_13`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL (a release run admits no open item); the top's release run was not made | open | `runs/signoff.csv`; `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
 
