@@ -85,10 +85,10 @@
       "+test=axi +seed=3",
       "+test=apb_cal +seed=4",
       "+test=edges,planner_window",
-      "+test=model_cases,slot_ring,line_end_limit +seed=5",
+      "+test=model_cases,slot_ring,line_end_limit,falling_ring +seed=5",
       "+test=gated_reset,resize",
       "+test=frame_sync +seed=6",
-      "+test=cdc_resets,aborted_load +seed=7"
+      "+test=cdc_resets,aborted_load,presetn_start +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -278,7 +278,61 @@ The top-level testbench, the Murphi models, the four-state reset and scan
 shift simulations and the hierarchical synthesis were not run in this review,
 and no layout run was made.
 
-4 Cases that held
+4 Fourth review
+===============
+
+The raised limit of specification section 5.3 was reviewed after its RTL
+was written, by reading the specification and ``ldc_fetch`` against the
+requirements, and with a random bench of ``ldc_fetch`` outside the
+repository. That bench drove lines of one to seven pairs in frames of one to
+three lines, with up to 60 segments a line closing in random order, and
+ideal lanes in lockstep. Over 400 seeds it raised the limit 5,512 times and
+left 46,719 segments unfetched, and it found no read of a slot before its
+acknowledge, no segment headed after the lanes had reached its release
+point, no slot reused while its segment was still needed, and no stop. The
+following table gives each case found, its fix or the reason for none, and
+what shows it.
+
+====  ======================================  ========  ======================================  ==============================
+No.   Failing case                            Severity  Fix or reason                           Covered by
+====  ======================================  ========  ======================================  ==============================
+R34   A line whose source columns fall and    serious   Open. The message model needs a free    not covered; the top-level
+      that closes more than 14 segments. The            close order and the raise, skip and     bench ``falling_ring`` runs
+      raise lets pairs issue while some of              drop rules, with checks that no slot    one such lens
+      their segments are absent, which the              is read before its acknowledge and no
+      message model's order and data checks             header comes for a line both lanes
+      forbid. The model's columns only rise,            have left. The model results state
+      so it never closes segments out of                that the raise is not covered.
+      order and cannot show the change.
+R35   The comment on the skip compare in      minor     Kept. In ``ldc_top`` a frame starts     ``fetch_tb +short`` fails
+      ``ldc_fetch`` says the limit in force             only with both fetch units idle, so     without the term
+      can lie two frames behind a frame's               the term changes nothing there. The
+      first segment, which the top's frame              unit's own bench starts frames without
+      start rule excludes.                              that wait, and fails without it.
+R36   At a frame boundary the limit steps     minor     Fixed in the specification: the limit   reading
+      from ``000005`` to ``800005``, half               never moves backwards in raster order,
+      the code space, which section 2.3                 and the lanes accept the step because
+      does not count as forwards, against               the first limit of a frame waits for
+      "the limit never moves backwards".                them.
+R37   No unit test drives a raise from the    minor     Open. ``fetch_tb`` has no scenario      not covered
+      reset limit, a raise into the next                with segments out of order.
+      frame, a skip of a frame's first
+      segment, or a limit merged after a
+      skipped segment.
+====  ======================================  ========  ======================================  ==============================
+
+The following cases held. A raise needs every earlier segment acknowledged,
+and every later segment waits for the slot that the raise frees, so no lane
+reads a slot between its header and its acknowledge. A segment is headed
+only while its release point is ahead of the limit, so its entry ends with
+its line. A raise never moves the limit backwards, since it needs a release
+point that the limit has not passed. A raise into the next frame comes only
+with the lanes on the last pair of the frame before, so the first-limit rule
+holds. A stop that nothing else can free always meets the raise condition,
+and each raise moves the limit forwards, so the ring never stops for good.
+The registered stop and skip compares race with no allocation or limit pop.
+
+5 Cases that held
 =================
 
 The following items were worked through and held:

@@ -124,7 +124,10 @@ therefore writes the whole table and then sets ``COMMIT``, usually together
 with ``ENABLE``.
 
 SRC_W must be a multiple of 24 and at least 24, SRC_H and OUT_H at least 1,
-OUT_W even and at least 2, and STEP even and at least 2.
+OUT_W even and at least 2, and STEP even and at least 2. Frames complete for
+every legal setting. A lens beyond the planner's bound (section 5.2 of the
+specification), with colors more than eight segments apart or with source
+columns that fall along a line, reads some taps as 0 and sets ``STATUS[3]``.
 
 Because each line fetches its source rows again over the AXI port and sends
 them again to the lanes, the sustained rate depends on the buffer size and the

@@ -144,7 +144,11 @@ per bank in the pipeline model. The message model leaves out beats within a
 burst, rows beyond one or two bursts per segment (a split row is two
 bursts), error responses, word addresses, pairs outside the eye buffer, and
 the frame start's waits for the fitter and for idle fetch units. A fixed
-number of columns per interval stands for the halving of section 5.1. A
+number of columns per interval stands for the halving of section 5.1, and
+the columns only rise, so segments close in the order in which their
+intervals need them. The raised limit of section 5.3, the segments it leaves
+unfetched and the limits it drops are therefore not modelled, and the
+models' order and data checks hold only for lines without a raise. A
 segment closes, takes its slot and is requested in one step. Both lanes issue
 and read in lockstep. One read position and one progress value therefore
 stand for both, while their fill writes and acknowledges are separate.
@@ -272,7 +276,10 @@ Writing the models forced the following decisions.
     With intervals that touch two columns, a ring of two slots runs
     (``msg_overlap``), and a ring of one slot waits for a slot that only the
     next fill can release (row 8). In the design, the planner holds at most
-    eight open segments (section 5.2), fewer than the 14 slots.
+    eight open segments (section 5.2), fewer than the 14 slots. That is
+    enough only while segments close in the order in which their intervals
+    need them. Otherwise the fetch unit raises the limit (section 5.3),
+    which these models do not cover.
 
 4 Counterexamples
 =================

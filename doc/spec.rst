@@ -386,7 +386,9 @@ The planner holds up to eight open segments. With the halving of section 5.1
 that is enough wherever the source columns of a line rise with ``x``. A pair
 whose colors span more than eight segments, or a line whose source columns
 fall, can need more. The lowest open segment then closes early, and the taps
-that need it later read by rules 2 and 4 of section 4.4.
+that need it later read by rules 2 and 4 of section 4.4. Segments of such a
+line can also close out of the order in which its intervals need them, which
+section 5.3 resolves with a raised limit.
 
 For each closed segment::
 
@@ -419,10 +421,30 @@ arrive, since the two lanes complete their fills in different orders. When
 both lanes have acknowledged every segment that intervals ``0`` to ``j``
 of line ``L`` touched, the residency limit becomes ``{frame bit, L, p}`` with
 ``p = x_(j+1) / 2 - 1`` for ``j < J - 1`` and ``p = OUT_W / 2 - 1`` for the
-last interval. The limit never moves backwards. After reset it is
-``24'hFFFFFF``. The planner sends a limit after every segment that closes,
+last interval. The limit never moves backwards in raster order (frame,
+line, pair). At a frame boundary its step in the wrap-around order of
+section 2.3 can reach half the code space or more, which the lanes accept
+because the first limit of a frame waits for them as described below. After
+reset it is ``24'hFFFFFF``. The planner sends a limit after every segment that closes,
 also between segments that close together at a line end, because a later
 segment can wait for a slot that only that limit frees.
+
+Where segments close out of the order in which their intervals need them, a
+limit can need more segments than the ring holds before any of them may be
+freed. A segment then waits for a slot whose release point lies after every
+limit sent before it. Once every earlier segment has been acknowledged, no
+limit waits for an acknowledge, and both lanes' progress equals the limit in
+force, nothing else can free that slot. The fetch unit then raises the limit
+to the slot's release point. The lanes read the pairs up to it with the
+segments that are resident, the taps of the others read by rule 2 of section
+4.4, and the slot is freed. A later limit below a raised one is dropped. A
+segment whose release point the limit in force has passed is not fetched and
+takes no slot, because both lanes may already have left its line, and a
+header for such a line would leave its entry valid. Only a raise passes the
+release point of a segment that has not been fetched. Every segment is
+therefore fetched only after both lanes have passed the limit raised before
+it, and is read only after its acknowledge. The ring therefore makes
+progress for any order in which segments close.
 
 The fetch unit compares a release point with a progress value by line and
 pair when their frame bits are equal. A release point with the other frame
@@ -678,7 +700,10 @@ takes the configuration at most four ``clk`` periods after the acknowledge
 rises, and samples ``snap_fit`` one cycle later, at most five ``clk`` periods
 after it. A ``presetn`` during a copy therefore lets the core take the
 whole snapshot or, when it comes before the acknowledge rises, abandon the
-copy without a frame start. The same holds for the table handshake, whose
+copy without a frame start. A start that reaches the requesting side after
+the serving side's ready has fallen, which can happen in the cycle after the
+core has seen the handshake idle and decided to start a frame, ends at once
+in an abort, so every start ends done or abandoned. The same holds for the table handshake, whose
 address and data the core captures at its take, at most three ``clk`` periods
 after the request rises. These arguments need a ``pclk`` period of at least
 six ``clk`` periods (5.45 ns), one more than the sampling takes. The core

@@ -106,10 +106,14 @@ module ldc_cdc_handshake #(
   // idle with its acknowledge low. A request is abandoned when the serving
   // side is seen in reset without its acknowledge. The acknowledge outlives
   // that reset, and it rises no later than the serving side's ready falls,
-  // so an acknowledged request always ends done.
+  // so an acknowledged request always ends done. A start that this side
+  // does not take, because the serving side's ready has fallen since the
+  // requester saw this side idle, ends at once in an abort, so every start
+  // ends done or aborted whichever cycle the far side's reset arrives in.
   assign src_idle  = (src_state == SRC_IDLE) && src_peer_ready;
   assign src_done  = (src_state == SRC_REQUEST) && acknowledge_sync;
-  assign src_abort = (src_state == SRC_REQUEST) && !acknowledge_sync && !src_peer_ready;
+  assign src_abort = ((src_state == SRC_REQUEST) && !acknowledge_sync && !src_peer_ready)
+                  || (src_start && !src_idle);
 
   always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin
@@ -132,7 +136,7 @@ module ldc_cdc_handshake #(
         end
 
         SRC_IDLE: begin
-          if (src_start && src_peer_ready) begin
+          if (src_start && src_idle) begin
             request   <= 1'b1;
             src_state <= SRC_REQUEST;
           end

@@ -137,6 +137,14 @@ module ldc_fetch
   logic                 slot_ok;
   logic                 frontier_step;
 
+  // Stop of the ring and the raised limit that ends it
+  logic                 stop_seen;
+  logic [POS_W-1:0]     stop_release;
+  logic                 raise;
+  logic                 prep_fresh;
+  logic                 prep_passed;
+  logic                 skip;
+
   // ------------------------------------------------------------------------
   // Staging areas
   // ------------------------------------------------------------------------
@@ -209,7 +217,9 @@ module ldc_fetch
   assign outstanding   = alloc_seq - ack_seq;
   assign frontier_step = (outstanding != '0) && !pend_a[ack_slot] && !pend_b[ack_slot];
   assign slot_ok       = (outstanding < SEQ_W'(SLOTS)) && !slot_busy[alloc_slot] && frame_clear;
-  assign allocate      = (state == S_PREP) && !allocated && slot_ok && !area_busy[area_ptr];
+  assign allocate      = (state == S_PREP) && !allocated && slot_ok && !area_busy[area_ptr]
+                      && !prep_fresh && !prep_passed;
+  assign skip          = (state == S_PREP) && !allocated && !prep_fresh && prep_passed;
 
   // ------------------------------------------------------------------------
   // Control
@@ -240,7 +250,9 @@ module ldc_fetch
           end
         end
         S_PREP: begin
-          if (addr_ready) begin
+          if (skip) begin
+            state <= S_IDLE;
+          end else if (addr_ready) begin
             state <= S_ISSUE;
           end
         end
@@ -552,17 +564,75 @@ module ldc_fetch
     end
   end
 
-  // Limits are taken in order, so res_limit never moves backwards.
+  // ------------------------------------------------------------------------
+  // Ring stop
+  // ------------------------------------------------------------------------
+  // Segments that close out of the order in which their intervals need them
+  // can leave a segment waiting for a slot whose release point lies after
+  // every limit sent before it. With every earlier segment acknowledged, no
+  // limit pending and both lanes' progress on the limit in force, nothing
+  // else can free that slot. The limit is then raised to the slot's release
+  // point. The lanes run on to it and read the taps of segments that are not
+  // resident by rule 2, and the slot is freed. The waiting segment and those
+  // after it take their slots only once both lanes have passed the raised
+  // limit, so no lane reads a segment before its acknowledge.
+  //
+  // The stop is sampled into registers, and the raise follows a cycle
+  // later. The stop holds until the raise, since every term stands still
+  // while the segment waits, and a raise to a passed release point is
+  // excluded by the compare, so a sample taken before a raise raises nothing
+  // the cycle after. A segment that is not fetched raises nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_seen <= 1'b0;
+    end else begin
+      stop_seen <= (state == S_PREP) && !allocated && !prep_fresh && !prep_passed && frame_clear
+                && slot_busy[alloc_slot]
+                && (outstanding == '0) && (lim_count == '0)
+                && (progress_a == res_limit) && (progress_b == res_limit);
+    end
+    stop_release <= slot_release[alloc_slot];
+  end
+
+  assign raise = stop_seen && !passed_by(res_limit, stop_release);
+
+  // A segment whose release point the limit in force has passed is not
+  // fetched, since its line may be behind both lanes, and a slot headed for
+  // a line that the lanes have left would keep its entry valid. Only a raise
+  // passes a release point of a segment not yet taken. The compare is
+  // registered, so the first cycle of a segment's wait allocates nothing. A
+  // raise changes the limit only while the slot it frees is still busy, and
+  // the slot frees only after both lanes' progress has moved, which takes
+  // more cycles than the compare. The compare counts only with the frame
+  // clear, because the limit in force can be two frames behind the first
+  // segment of a frame and carry its frame bit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prep_fresh <= 1'b0;
+    end else begin
+      prep_fresh <= take_segment;
+    end
+    prep_passed <= passed_by(res_limit, held_pos) && frame_clear;
+  end
+
+  // Limits are taken in order, so res_limit never moves backwards. A raise
+  // comes only with the queue empty, and becomes the newest limit, so that
+  // a later limit behind it is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lim_newest <= '1;
       res_limit  <= '1;
     end else begin
-      if (lim_take) begin
-        lim_newest <= held_pos;
-      end
-      if (lim_pop) begin
-        res_limit <= lim_pos[lim_head];
+      if (raise) begin
+        lim_newest <= stop_release;
+        res_limit  <= stop_release;
+      end else begin
+        if (lim_take) begin
+          lim_newest <= held_pos;
+        end
+        if (lim_pop) begin
+          res_limit <= lim_pos[lim_head];
+        end
       end
     end
   end

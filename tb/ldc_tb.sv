@@ -46,11 +46,24 @@ module ldc_tb;
 
   localparam real PCLK_NS = 10.0;
 
+  // A test can lengthen one low phase of pclk, to move its edges against clk
+  real     pclk_delay_ns = 0.0;
+  realtime pclk_rise     = 0.0;
+
   initial begin
     #(1.3);
-    forever
-      #(PCLK_NS / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_NS / 2.0) pclk = 1'b1;
+      #(PCLK_NS / 2.0) pclk = 1'b0;
+      if (pclk_delay_ns > 0.0) begin
+        #(pclk_delay_ns);
+        pclk_delay_ns = 0.0;
+      end
+    end
   end
+
+  always @(posedge pclk)
+    pclk_rise = $realtime;
 
   // ==========================================================================
   // Design under test
@@ -2660,6 +2673,147 @@ module ldc_tb;
     end
   endtask
 
+  // A line whose source columns fall. Eye 0's lens folds its map with K1
+  // near -3, so that its intervals touch ever lower segment columns, the
+  // window closes its lowest segment each time a new one is needed, and the
+  // first interval's segments close after fourteen others. The ring must run
+  // on by raised limits (specification 5.3), and frames must follow. Eye 1
+  // maps below its buffer and fetches nothing.
+  task automatic run_falling_ring();
+    int        cal [CAL_WORDS];
+    int        lens [4][7];
+    geometry_t g;
+    bit        done;
+    g.base0  = 40'hCB_3474_2000;
+    g.base1  = 40'hBD_67B7_F000;
+    g.stride = 3952;
+    g.src_w  = 984;
+    g.src_h  = 90;
+    g.out_w  = 162;
+    g.out_h  = 1;
+    g.scale  = 32'h8DE7C;
+    g.src_cx = 32'hCA97;
+    g.src_cy = 32'h2BEA;
+    g.step   = 112;
+    lens[0] = '{21301, 0, -3102676, -760369, -186826, -1287, -4188};
+    lens[1] = '{21301, 0, -3105720, -760369, -186826, -1287, -4188};
+    lens[2] = '{21301, 0, -3124647, -760369, -186826, -1287, -4188};
+    lens[3] = '{22076, 1279, 2385180, -756120, 481975, 1529, -1010};
+    for (int i = 0; i < CAL_WORDS; i++)
+      cal[i] = 0;
+    for (int c = 0; c < 3; c++) begin
+      cal_t0(cal, 0, c, lens[c]);
+      cal_t0(cal, 1, c, lens[3]);
+    end
+    power_on();
+    core_clock(SETUP_NS);
+    configure(g);
+    wait_core_ready();
+    load_cal(cal, 1'b1);
+    core_clock(period_ns);
+    frames_within(3, 24000, "frames of a falling line", done);
+    if (!done)
+      return;
+    plan_note(chains[0][0], 0);
+    $display("eye 0 line 0: %0d raised limits, %0d segments not fetched",
+             chains[0][0].raised_to.size(), skipped_count(chains[0][0]));
+    if (chains[0][0].raised_to.size() == 0)
+      fail("eye 0's falling line raises no limit");
+    drain();
+    final_check();
+  endtask
+
+  // presetn while frames of 2 x 1 pixels run back to back, placed so that
+  // the serving side's ready falls at a pclk edge just ahead of the next
+  // frame start. In steady state a frame's end at the pixel port follows
+  // the next frame's copy start by one cycle, and the frame after starts
+  // 688 cycles after that copy start. The frame controller decides the
+  // start one cycle before its copy start. A ready that falls at a pclk edge
+  // in the cycle before that decision reaches the core through two
+  // flip-flops as the start reaches the handshake. One pclk low phase is
+  // lengthened so that an edge lands there, and the point is swept over five
+  // cycles. The commit after the release must start frames again.
+  localparam int PRESETN_EDGE   = 684;
+  localparam int PRESETN_TRIALS = 10;
+
+  task automatic run_presetn_start();
+    int        cal [CAL_WORDS];
+    int        target [2];
+    geometry_t g;
+    bit        done;
+    int        seen;
+    int        shift;
+    realtime   anchor;
+    realtime   edge_at;
+    realtime   next_rise;
+    g.base0  = 40'h12_3456_7000;
+    g.base1  = 40'h45_6789_A000;
+    g.stride = 96;
+    g.src_w  = 24;
+    g.src_h  = 8;
+    g.out_w  = 2;
+    g.out_h  = 1;
+    g.scale  = 32'h10000;
+    g.src_cx = 12 * 256;
+    g.src_cy = 4 * 256;
+    g.step   = 48;
+    for (int i = 0; i < CAL_WORDS; i++)
+      cal[i] = 0;
+    for (int n = 0; n < CAL_WORDS; n += 42) begin
+      cal[n]     = 16;
+      cal[n + 6] = 8;
+    end
+    power_on();
+    core_clock(SETUP_NS);
+    configure(g);
+    wait_core_ready();
+    load_cal(cal, 1'b1);
+    core_clock(period_ns);
+    start();
+    target[0] = frames_done[0] + 2;
+    target[1] = frames_done[1] + 2;
+    frames_by(target, cycle + 8000, "frames of 2 x 1", done);
+    if (!done)
+      return;
+
+    for (int trial = 0; trial < PRESETN_TRIALS; trial++) begin
+      shift = trial % 5 - 2;
+      seen  = frames_done[0];
+      wait (frames_done[0] > seen);
+      anchor = $realtime;
+
+      // Move the pclk edge, once this frame's copy has ended
+      clocks(300);
+      edge_at   = anchor + (PRESETN_EDGE + shift + 0.5) * period_ns;
+      next_rise = pclk_rise + PCLK_NS;
+      pclk_delay_ns = edge_at - next_rise - PCLK_NS * $floor((edge_at - next_rise) / PCLK_NS);
+      #(edge_at - 4.0 - $realtime);
+
+      presetn = 1'b0;
+      record_apb_reset();
+      #(30.0);
+      presetn = 1'b1;
+      clocks(100);
+      configure(g);
+      start();
+      target[0] = frames_done[0] + 2;
+      target[1] = frames_done[1] + 2;
+      frames_by(target, cycle + 8000, $sformatf("presetn with a pclk edge %0d cycles from a frame start", shift), done);
+      if (!done)
+        return;
+    end
+    drain();
+    final_check();
+  endtask
+
+  function automatic int skipped_count(frame_model m);
+    int n;
+    n = 0;
+    foreach (m.close_skipped[i])
+      n += m.close_skipped[i];
+    return n;
+  endfunction
+
   // Frames of 2 x 1 pixels, then a commit of 8 x 1
   task automatic run_resize();
     int          cal [CAL_WORDS];
@@ -2903,6 +3057,8 @@ module ldc_tb;
         "planner_window": run_planner_window();
         "slot_ring":      run_slot_ring();
         "line_end_limit": run_line_end_limit();
+        "falling_ring":   run_falling_ring();
+        "presetn_start":  run_presetn_start();
         "resize":         run_resize();
         "aborted_load":   run_aborted_load();
         default:          fail($sformatf("unknown test %s", tests[i]));
@@ -2934,6 +3090,8 @@ module ldc_tb;
       "planner_window": return 80000;
       "slot_ring":      return 30000;
       "line_end_limit": return 40000;
+      "falling_ring":   return 50000;
+      "presetn_start":  return 60000;
       "resize":         return 20000;
       "aborted_load":   return 70000;
       default:          return 400000;

@@ -275,6 +275,14 @@ package ldc_tb_pkg;
     int     seg_lo [];
     int     seg_hi [];
     int     close_order [$];
+    // Per close: the planner's limit sent before it, the segments that the
+    // fetch unit leaves unfetched, and the pair ranges that a raised limit
+    // lets the lanes read without their segments (specification 5.3)
+    int     close_limit [$];
+    bit     close_skipped [$];
+    int     raised_from [$];
+    int     raised_to [$];
+    int     line_limit;
     int     closed_reached;
     int     early_closes;
     int     halved_intervals;
@@ -424,6 +432,75 @@ package ldc_tb_pkg;
       seg_lo[sc] = lo;
       seg_hi[sc] = hi;
       close_order.push_back(sc);
+      close_limit.push_back(line_limit);
+    endfunction
+
+    // The planner's limit after an event: up to the earliest open segment's
+    // first interval, else up to the end of what the event has entered
+    // (j_done the last interval entered whole, -1 for none)
+    function void send_limit(int j_done);
+      int f;
+      int cand;
+      bit ok;
+      f = -1;
+      for (int s = 0; s < segments; s++)
+        if (seg_state[s] == 1 && (f < 0 || seg_first[s] < f))
+          f = seg_first[s];
+      if (f >= 0) begin
+        ok   = xj[f] / 2 != 0;
+        cand = xj[f] / 2 - 1;
+      end else if (j_done >= 0) begin
+        ok   = 1'b1;
+        cand = limit_pair[j_done];
+      end else begin
+        ok   = 1'b0;
+        cand = -1;
+      end
+      if (ok && cand > line_limit)
+        line_limit = cand;
+    endfunction
+
+    // Fetch unit's ring within the line: a segment waiting for a slot whose
+    // release point no limit sent before it reaches raises the limit to that
+    // point, and a segment whose release point the limit in force has passed
+    // is not fetched. Segments of earlier lines never stop the ring, since
+    // each line's last limit precedes the next line's segments.
+    function void ring_line();
+      int held [$];
+      int in_force;
+      int blocker;
+      in_force = -1;
+      foreach (close_order[i]) begin
+        int s;
+        int rel;
+        s   = close_order[i];
+        rel = limit_pair[seg_last[s]];
+        close_skipped.push_back(1'b0);
+        if (seg_lo[s] > seg_hi[s])
+          continue;
+        if (close_limit[i] > in_force)
+          in_force = close_limit[i];
+        if (rel > in_force && held.size() >= SLOTS) begin
+          blocker = held[held.size() - SLOTS];
+          if (blocker > in_force) begin
+            raised_from.push_back(in_force + 1);
+            raised_to.push_back(blocker);
+            in_force = blocker;
+          end
+        end
+        if (rel <= in_force) begin
+          close_skipped[i] = 1'b1;
+          continue;
+        end
+        held.push_back(rel);
+      end
+    endfunction
+
+    function bit pair_raised(int k);
+      foreach (raised_to[i])
+        if (k >= raised_from[i] && k <= raised_to[i])
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void plan(int y);
@@ -508,6 +585,11 @@ package ldc_tb_pkg;
       seg_lo    = new[segments];
       seg_hi    = new[segments];
       close_order.delete();
+      close_limit.delete();
+      close_skipped.delete();
+      raised_from.delete();
+      raised_to.delete();
+      line_limit     = -1;
       closed_reached = 0;
       early_closes   = 0;
       open_count     = 0;
@@ -515,20 +597,26 @@ package ldc_tb_pkg;
         seg_state[s] = 0;
 
       for (int j = 0; j < points; j++) begin
-        if (!hit_list[j])
+        if (!hit_list[j]) begin
+          send_limit(j);
           continue;
+        end
         rmin = rmin_list[j];
         rmax = rmax_list[j];
         void'(touched(cmin_list[j], cmax_list[j], s0, s1));
-        for (int s = 0; s < s0; s++)
-          if (seg_state[s] == 1)
+        for (int s = 0; s < s0; s++) begin
+          if (seg_state[s] == 1) begin
             close_segment(s);
+            send_limit(j - 1);
+          end
+        end
         for (int s = s0; s <= s1; s++) begin
           if (seg_state[s] == 0) begin
             if (open_count == OPEN_SEGMENTS) begin
               for (int lowest = 0; lowest < segments; lowest++) begin
                 if (seg_state[lowest] == 1) begin
                   close_segment(lowest);
+                  send_limit(j - 1);
                   early_closes++;
                   break;
                 end
@@ -548,10 +636,15 @@ package ldc_tb_pkg;
             closed_reached++;
           end
         end
+        send_limit(j);
       end
-      for (int s = 0; s < segments; s++)
-        if (seg_state[s] == 1)
+      for (int s = 0; s < segments; s++) begin
+        if (seg_state[s] == 1) begin
           close_segment(s);
+          send_limit(points - 1);
+        end
+      end
+      ring_line();
     endfunction
 
     // Bursts of one line, in request order
@@ -562,6 +655,8 @@ package ldc_tb_pkg;
       foreach (close_order[i]) begin
         int s;
         s = close_order[i];
+        if (close_skipped[i])
+          continue;
         for (int r = seg_lo[s]; r <= seg_hi[s]; r++) begin
           address = base + longint'(r) * stride + 96 * s;
           room = (4096 - int'(address % 4096)) / 16;
@@ -614,6 +709,10 @@ package ldc_tb_pkg;
       kernel(int'((ys & 8'hFF) >> 2), wy);
       k = x / 2;
       interval = pair_interval[k];
+      // A pair that a raised limit lets the lanes read may find any of its
+      // segments not yet fetched
+      if (pair_raised(k))
+        unsure = 1'b1;
       for (int i = 0; i < 4; i++) begin
         sum = 0;
         for (int j = 0; j < 4; j++) begin

@@ -259,7 +259,9 @@ module planner_tb;
 
   // Slot ring of the fetch unit with ideal lanes: a segment takes the slot
   // of the segment 14 before it, which is free once the lanes can reach its
-  // release point, that is once a limit at or after it came earlier.
+  // release point, that is once a limit at or after it came earlier. Where
+  // none did, the fetch unit raises the limit to that release point, and a
+  // segment whose release point the limit has passed takes no slot.
   longint ring_limit = -1;
   longint ring_rel [$];
   int     ring_stops = 0;
@@ -279,15 +281,17 @@ module planner_tb;
       if (ev_limit) begin
         if (at > ring_limit) ring_limit = at;
       end else begin
-        if (ring_rel.size() >= 14 && ring_rel[ring_rel.size() - 14] > ring_limit) begin
+        if (at > ring_limit && ring_rel.size() >= 14 && ring_rel[ring_rel.size() - 14] > ring_limit) begin
           ring_stops++;
           frame_ring_stops++;
           if (frame_ring_stops == 1)
-            $display("ring stops at segment %0d (line %0d sc %0d): slot released at pair %0d of line %0d, limit pair %0d of line %0d",
+            $display("limit raised at segment %0d (line %0d sc %0d): slot released at pair %0d of line %0d, limit pair %0d of line %0d",
                      ring_rel.size(), ev_pos[22:11], ev_sc, ring_rel[ring_rel.size() - 14] & 2047,
                      (ring_rel[ring_rel.size() - 14] >> 11) & 4095, ring_limit & 2047, (ring_limit >> 11) & 4095);
+          ring_limit = ring_rel[ring_rel.size() - 14];
         end
-        ring_rel.push_back(at);
+        if (at > ring_limit)
+          ring_rel.push_back(at);
         got_rel[(longint'(ev_pos[22:11]) << 8) | ev_sc] = ev_pos[10:0];
         got_lo[(longint'(ev_pos[22:11]) << 8) | ev_sc]  = ev_lo;
         got_n[(longint'(ev_pos[22:11]) << 8) | ev_sc]   = ev_n;
@@ -426,7 +430,7 @@ module planner_tb;
     if (frame_ring_stops != 0) begin
       if (strict || (forced == forced0 && retouched == retouched0)) begin
         errors++;
-        $display("frame %0d: slot ring stops %0d times", frames, frame_ring_stops);
+        $display("frame %0d: %0d limits raised", frames, frame_ring_stops);
       end else begin
         loose_ring_stops++;
       end
@@ -568,7 +572,7 @@ module planner_tb;
     run_frame(2400, 2400, 1152, 1152, 48, 0, 1'b1);
     $display("full frame: %0d cycles per line", cycles_line);
 
-    $display("forced closes %0d, max open %0d, halvings %0d, frames within the window %0d (%0d closed segments touched again), ring stops in frames beyond it %0d",
+    $display("forced closes %0d, max open %0d, halvings %0d, frames within the window %0d (%0d closed segments touched again), frames beyond it with raised limits %0d",
              forced, max_open, halvings, exact_frames, exact_retouched, loose_ring_stops);
     if (errors == 0)
       $display("PASS planner_tb %0d frames %0d events", frames, events);
