@@ -33,9 +33,11 @@ LANE_CHANNEL = 10.0
 # (run top_07). At 14 um and 16 um, with the broadcasters' read-ahead
 # buffers beside the pins, it overflowed again along the west buffer's pin
 # edge and above it, at x = 255 to 257 um and y = 281 to 303 um, and never
-# cleared (run top_23's first global route).
+# cleared (run top_23's first global route). With 26 um to the north edge,
+# the strip above the buffers overflowed on its horizontal layers at x = 240
+# to 280 um and never cleared (run top_25).
 STAGING_CHANNEL = 18.0
-STAGING_FROM_NORTH = 26.0
+STAGING_FROM_NORTH = 30.0
 MACRO_HALO = 1.08
 # Lane origins sit on a common multiple of the row height (0.27 um) and the
 # M4 track pitch (0.048 um), so that the lanes' M4 pins lie on the top's

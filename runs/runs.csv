@@ -61,3 +61,4 @@ top_23a,ldc_top,46e7418 (RTL of the six mends; flow with branch buffers split; l
 top_23,ldc_top,46e7418 (RTL of the six mends; flow ccb5973: branch buffers over 12 leaves split; staging buffers 26 um from the north edge with an 18 um channel; lane views of lane_13),6 GDS (routed base; global route without overflow; ECO round not run; whole sign-off of the base SIGNOFF FAIL: setup and slew before the ECO round; VSS drop 2.68%; RTL comparison on a dropped planner register; die area over its goal),-53.0,-3162.7,,0,0,15077,top_23_rtl_mends.rst
 top_24,ldc_top,0adcb0a (RTL: planner search register without its constant bit; flow a85347e: spine and placement density 0.65, remote leaf groups; lane views of lane_13),6 GDS (ECO round of two passes; whole sign-off SIGNOFF FAIL only on six stale pending rows (removed) and the open levels and bench items; die 156,537 um2; flat skew 78.9 ps),3.1,,8.2,0,0,,top_24_closure.rst
 top_23eco,ldc_top,46e7418 (ECO round on run top_23's routed base),6 ECO round (stopped in its first pass's detailed routing at 43.7 GB beside run top_24's global route; superseded by top_24),,,,,,,top_24_closure.rst
+top_25,ldc_top,d8f5a47 (RTL: raised limit and aborted start; flow as top_24; lane views of lane_13),5_1 global route (stopped: overflow 134 to 1131 over seven rounds of 30 iterations above the staging buffers),,,,134,,,top_25_ring_presetn.rst

@@ -30,12 +30,16 @@ read, in `runs/lane_10_routed.png`).
 complete. Eleven of the bench's twelve runs pass; the steepest lines' issue
 rate (70.86% against 95%) fails as a listed miss after a fourth attempt at
 its cause, and while it fails the sign-off command judges neither coverage
-nor mutants. The RTL was frozen at commit e645ca7; five later changes, the
+nor mutants. The RTL was frozen at commit e645ca7; six later changes, the
 table handshake fix, the distributed core reset, the registers kept under
-their RTL names, the mends of six defects found at the top's ports and the
-planner's search register without a constant bit, followed from failing bench runs and sign-off reports (section RTL freeze).
+their RTL names, the mends of six defects found at the top's ports, the
+planner's search register without a constant bit and the mends of the slot
+ring stop and of a frame start lost to `presetn`, followed from failing
+bench runs and sign-off reports (section RTL freeze).
 The layout runs named below were made on the RTL before the six mends,
-except where a run says otherwise.
+except where a run says otherwise. No layout of the RTL of the sixth change
+(commit d8f5a47) has been completed yet, so the signed figures below are
+those of run `top_24` on the RTL before it.
 
 The lane's latest sign-off is that of run `lane_12` (RTL 3df33e4, flow
 806d998, ECO round of 4a736d4; record `runs/top_21_eco_sources.rst`). It keeps the
@@ -71,6 +75,14 @@ report. Its ECO round, own checks, scan shift and hand-off views were not
 run. The whole `signoff run` on the routed base (`-D variant=base`) ends SIGNOFF FAIL with 18 checks passing (DRC on the 329 of 1,643 windows that the command drew, LVS, routing, equivalence and the timing constraints among them): setup -53.0 ps at SS (248 endpoints, worst inside `u_broadcaster0`'s read-ahead buffer) and 481 slew pins, both left for the ECO round; hold meets; the VSS drop is 2.68% against 2.5% at lane 3; the RTL comparison finds `u_planner*.low_pair_q[22]` dropped by synthesis; the die, 160,540 um2, is over its 157,000 um2 goal; the AXI and gaze port registers' skew is open (68 of 466, worst 58.8 ps, against 89 and 69.3 ps on `top_22`); the levels check stays open on the lane's SIGNOFF OPEN.
 
 Run `top_24` (RTL of commit 0adcb0a, flow of commits a85347e and 6944bd3, lanes of run `lane_13`; record `runs/top_24_closure.rst`, picture `runs/top_24_routed.png`) is the latest top and supersedes `top_23`: spine and placement density 0.65 (die 156,537 um2), the gaze region's leaf groups tapped higher in the tree, the planner's search register without its constant bit. Its ECO round of two passes ends at setup +3.1 ps and hold +8.2 ps in its own extraction. The whole `signoff run` on it ends SIGNOFF FAIL only on six stale pending rows of `top_23` (setup, slew, port skew, VSS drop, RTL comparison, die area), under which nothing fails and which were removed after the run, and stays open on the levels and bench items; DRC, LVS, routing, equivalence and power pass. The run was not made again after the rows were removed, Its own checks pass except the clock trunk rule (206.90 um of trunk wire below M5), flat timing passes (skew 78.9 ps, insertion 506.2 ps at SS), and the scan shift simulation passes; its hand-off views were not built. The targets table gives `top_24`'s figures wherever they were read; the hand-off views were not built on it.
+
+Run `top_25` lays out the RTL of the sixth change (commit d8f5a47, the
+raised limit and the aborted copy start; record
+`runs/top_25_ring_presetn.rst`). Its global route did not converge: the
+overflow stayed between 134 and 1,131 gcell edges over seven rounds of 30
+iterations, all of it in the strip between the staging buffers and the north
+edge, and the run was stopped. Run `top_25b` places the staging buffers 30 um
+from the north edge instead of 26 um and was still running at this commit.
 
 The top's latest run with an ECO round before it is `top_22` (RTL of commit e83609b, flow of commits
 ca471b4 and ef0fffb, lanes of run `lane_12`'s ECO round; record
@@ -109,7 +121,8 @@ Figures come from the run and commit named in the last column; each run's
 record is under `runs/` and its row in `runs/runs.csv`. Timing is at the
 slow corner with 5% OCV and 27 ps of setup uncertainty. Bench figures are
 from the sign-off command's bench check on commits d50d62c and 0277573
-(RTL 61e8461).
+(RTL 61e8461), and again on commit d8f5a47 (15 of 16 items, workload
+97.54%, latency 26 cycles, top_edge 70.86%).
 Figures that pass through the banks' typical-only timing and power views
 are estimates.
 
@@ -134,13 +147,13 @@ are estimates.
 | Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 12,202 in the top | met | runs `lane_12` and `top_24` ECO rounds |
 | M7 reserve on the top | a third free | all 2,687 reserved tracks free; 93.8% of all M7 tracks free of signal and clock wiring | met | run `top_24` ECO round |
 | Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops (run `lane_12`); top: 49,685 flops, all on chains through the four lanes, `SCAN_SHIFT PASS` on the routed netlist of run `top_24` | met | `make scan-shift` on the ECO rounds of runs `lane_12` and `top_24` |
-| Four-state reset | no unknown control output | 0 unknown in 83,068 samples over six phases | met | `make reset-xcheck` on the RTL of 0adcb0a |
-| Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
+| Four-state reset | no unknown control output | 0 unknown in 83,068 samples over six phases | met | `make reset-xcheck` on the RTL of d8f5a47 |
+| Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails; the check's run without a mutant fails on every run, because Verilator misreads the part-selects that Yosys writes for one write of the broadcaster's group buffer (`signoff/pending`) | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
-| Bench run time | 40 s for all runs | 67 s (top) and 78 s (lane) of simulation for the twelve runs in `.ci/run` on a loaded machine; the runs take 520,000 clock cycles, 10.3% fewer than before set-up ran at a slower core clock, and the two figure runs alone take 227,000 | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit 0277573 |
+| Bench run time | 40 s for all runs | 106 s of simulation for the top's twelve runs in `.ci/run` beside the top's global route (67 s on 0277573 before the runs `falling_ring` and `presetn_start` were added); the lane's runs were not timed again | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit d8f5a47 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | top: built by `make views-top` on the ECO round of run `top_22`; `make check-views-top` fails on 2 Liberty arcs, the clock to output of `pix1_valid` at TT and FF (22.28 and 16.88 ps under the routed timing against a 1% bar; within it at SS); every other arc, among them the gaze ready arcs that failed on `top_19`'s views, the LEF, netlist and SDC pass; `make figures-top` wrote its figures; lane: built and checked (pass) on the ECO round of run `lane_11` | open (top Liberty, 2 arcs) | runs `lane_11` and `top_22` ECO rounds |
-| Continuous integration | about 20 minutes | whole `.ci/run` 28 min 44 s from a clean clone with an empty HOME beside the top's detailed routing (31 min 15 s on 843d4fe) | near | `.ci/run`, commit 6944bd3 |
-| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_24`: SIGNOFF FAIL; every figure of setup, hold, slew, port skew, static drop, the RTL comparison (15,981 of 16,005 next states proved, the rest without a difference in 64 random runs) and the die goal passes, and those checks failed only on six pending rows of `top_23` under which nothing failed (removed after the run; the run was not made again); DRC, LVS, routing, equivalence and power pass; open the levels check (lane SIGNOFF OPEN) and the bench, coverage, gatesim and mutant items (the mutant check ends in an error: its run without a mutant fails the workload on the RTL as Yosys reads it); lane ECO rounds of runs `lane_12` and `lane_13`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL (a release run admits no open item); the top's release run was not made | open | `runs/signoff.csv`; `signoff/pending`; release run of commit 8b6fac8 |
+| Continuous integration | about 20 minutes | whole `.ci/run` 32 min 8 s from a clean clone with an empty HOME beside the top's global route (28 min 44 s on 6944bd3) | near | `.ci/run`, commit d8f5a47 |
+| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_24` (RTL 0adcb0a, before the sixth change; run `top_25` on its RTL stopped in global routing): SIGNOFF FAIL; every figure of setup, hold, slew, port skew, static drop, the RTL comparison (15,981 of 16,005 next states proved, the rest without a difference in 64 random runs) and the die goal passes, and those checks failed only on six pending rows of `top_23` under which nothing failed (removed after the run; the run was not made again); DRC, LVS, routing, equivalence and power pass; open the levels check (lane SIGNOFF OPEN) and the bench, coverage, gatesim and mutant items (the mutant check ends in an error: its run without a mutant fails the workload on the RTL as Yosys reads it); lane ECO rounds of runs `lane_12` and `lane_13`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL (a release run admits no open item); the top's release run was not made | open | `runs/signoff.csv`; `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -201,8 +214,8 @@ top modules only (`ldc_planner`, `ldc_fetch`, `ldc_broadcaster`,
 `ldc_apb_regs`), so the lane's RTL is unchanged; the top grows to 92,238
 cells at synthesis. A lens beyond the planner's bound (a pair whose colors
 span more than eight segments, or source columns that fall along a line)
-still closes segments early and can stop the slot ring, a listed miss
-(`planner_bound` in `signoff/pending`).
+still closes segments early, a listed limit of its output (`planner_bound` in
+`signoff/pending`).
 
 A fifth change, at commit 0adcb0a, keeps only the index within each half
 in the last register level of the planner's lowest-column search, the half
@@ -212,6 +225,21 @@ sign-off RTL comparison of run `top_23` found it without a partner and the
 planners' `pick[2]` differing. No function changes: the planner bench (417
 frames), the bench's eleven passing runs and the four-state reset
 simulation (0 unknown in 83,068 samples) give the same results.
+
+A sixth change, at commit d8f5a47, mends two defects found at the top's
+ports, each with a bench test that fails on the RTL before it and passes
+after it. Where a line's segments close out of the order in which its
+intervals need them (source columns falling along the line), a limit could
+need more segments than the 14 slots hold, and the ring stopped for good
+(bench `falling_ring`: 79 bursts and no frame before). The fetch unit now
+raises the limit to the waiting slot's release point once nothing else can
+free it, and leaves unfetched a segment whose release point the limit has
+passed (specification section 5.3; one raise and three frames after). A
+core-side start of the configuration handshake that met the serving side's
+ready falling under `presetn` was dropped, and the core waited in the copy
+for good (bench `presetn_start`); such a start now ends at once in an
+abort. It changes top modules only (`ldc_fetch`, `ldc_cdc_handshake`). The
+bench's other runs give the same results as before.
 
 A candidate change for the steepest lines (six-entry bank write queues and
 eight group buffers in the broadcaster) passed all twelve bench runs before
