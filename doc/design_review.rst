@@ -314,11 +314,13 @@ R36   At a frame boundary the limit steps     minor     Fixed in the specificati
       the code space, which section 2.3                 and the lanes accept the step because
       does not count as forwards, against               the first limit of a frame waits for
       "the limit never moves backwards".                them.
-R37   No unit test drives a raise from the    minor     Open. ``fetch_tb`` has no scenario      not covered
-      reset limit, a raise into the next                with segments out of order.
-      frame, a skip of a frame's first
-      segment, or a limit merged after a
-      skipped segment.
+R37   No unit test drives a raise from the    minor     Partly done. ``fetch_tb +fold``         ``fetch_tb +fold``, and the
+      reset limit, a raise into the next                raises the limit in each line of        seeded faults of
+      frame, a skip of a frame's first                  three frames and skips a segment        ``run_top_fetch.sh``
+      segment, or a limit merged after a                after each raise. A raise from the
+      skipped segment.                                  reset limit or into the next frame
+                                                        and a limit merged after a skip are
+                                                        still not driven.
 ====  ======================================  ========  ======================================  ==============================
 
 The following cases held. A raise needs every earlier segment acknowledged,

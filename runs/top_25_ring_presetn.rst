@@ -56,8 +56,12 @@ fetch unit bench (``tests/unit/run_top_fetch.sh``) failed its short-frame
 run with 216 errors on a first version whose skip compare did not wait for
 the frame clear, since that bench starts frames without the top's wait for
 idle fetch units, and the limit in force then lay two frames behind a
-frame's first segment with the same frame bit; the committed version passes it, with the five seeded
-faults found. The planner unit bench raises limits in 94 of its 132 frames
+frame's first segment with the same frame bit; the committed version passes it.
+A new run of that bench, ``+fold``, closes fifteen segments of a line before
+its limit can pass their release point. It raises the limit six times in
+three frames and passes, and it times out on the RTL before the change. The
+bench finds all eight seeded faults, among them a missing raise, a missing
+skip and a skip without the frame clear. The planner unit bench raises limits in 94 of its 132 frames
 beyond the planner's bound and in none within it. The four-state reset
 simulation passes (0 unknown in 83,068 samples). A review of the raise is
 recorded in the design review, section 4.

@@ -85,6 +85,7 @@ module fetch_tb;
   int errors = 0;
   bit break_check;
   bit short_run;
+  bit fold_run;
 
   // Lines and pairs of each frame of the script
   int frame_lines[$];
@@ -160,7 +161,10 @@ module fetch_tb;
   logic [23:0] final_limit;
   int          split_rows = 0;
 
-  task automatic add_segment(int frame, int line, int rel, int sc, int lo, int n);
+  // Raised limits, each with the segments allocated before it
+  event_t      raises[$];
+
+  task automatic add_segment(int frame, int line, int rel, int sc, int lo, int n, bit skipped = 1'b0);
     event_t e;
     int     k;
     logic   f;
@@ -174,6 +178,9 @@ module fetch_tb;
     e.segs_before = segs.size();
     k = segs.size();
     events.push_back(e);
+    if (skipped) begin
+      return;
+    end
     segs.push_back(e);
     for (int r = lo; r < lo + n; r++) begin
       logic [39:0] a;
@@ -266,6 +273,32 @@ module fetch_tb;
         add_limit(fr, 0, rel - 1);
       end
       add_limit(fr, 0, pairs - 1);
+    end
+  endtask
+
+  // Lines whose segments close out of the order in which their pairs need
+  // them. Fourteen segments released at pair 3 fill the ring while the
+  // limit stands at pair 1, so the fifteenth waits for a slot that no limit
+  // frees. The unit raises the limit to pair 3, and the fifteenth, released
+  // at pair 3 too, is then not fetched. The sixteenth takes the first slot.
+  task automatic build_fold_script();
+    for (int fr = 0; fr < FRAMES; fr++) begin
+      frame_lines.push_back(2);
+      frame_pairs.push_back(PAIRS);
+      for (int line = 0; line < 2; line++) begin
+        event_t r;
+        for (int s = 0; s < 14; s++) begin
+          add_segment(fr, line, 3, $urandom_range(47), $urandom_range(1140), $urandom_range(1, 12));
+        end
+        add_limit(fr, line, 1);
+        r = events[$];
+        r.pos[10:0] = 11'd3;
+        r.segs_before = segs.size();
+        raises.push_back(r);
+        add_segment(fr, line, 3, $urandom_range(47), $urandom_range(1140), $urandom_range(1, 12), 1'b1);
+        add_segment(fr, line, PAIRS - 1, $urandom_range(47), $urandom_range(1140), $urandom_range(1, 12));
+        add_limit(fr, line, PAIRS - 1);
+      end
     end
   endtask
 
@@ -553,6 +586,7 @@ module fetch_tb;
   // earlier segment, never backwards, and never read as behind by a lane.
   logic [23:0] last_limit = 24'hFFFFFF;
   longint last_limit_at = -1;
+  int raise_index = 0;
   int limit_updates = 0;
   int half_range_limits = 0;
   int last_event = 0;
@@ -560,36 +594,48 @@ module fetch_tb;
   always @(posedge clk) begin
     #1;
     if (rst_n && res_limit !== last_limit) begin
-      int found;
+      int     found;
+      event_t e;
       found = -1;
       for (int i = events.size() - 1; i >= last_event; i--) begin
         if (events[i].limit && events[i].pos == res_limit) begin
           found = i;
         end
       end
+      if (found >= 0) begin
+        e = events[found];
+        last_event = found;
+      end else if (raise_index < raises.size() && raises[raise_index].pos == res_limit) begin
+        // A raise comes only with the lanes on the limit in force
+        e = raises[raise_index];
+        found = 0;
+        raise_index++;
+        if (progress_a != last_limit || progress_b != last_limit) begin
+          fail($sformatf("limit raised to %h with the lanes at %h %h", res_limit, progress_a, progress_b));
+        end
+      end
       if (found < 0) begin
         fail($sformatf("res_limit %h is no limit event", res_limit));
       end else begin
-        last_event = found;
-        for (int k = 0; k < events[found].segs_before; k++) begin
+        for (int k = 0; k < e.segs_before; k++) begin
           if (!acked_a[k] || !acked_b[k]) begin
             fail($sformatf("res_limit %h published before segment %0d acknowledged", res_limit, k));
           end
         end
-        if (whole(events[found].frame, res_limit) <= last_limit_at) begin
+        if (whole(e.frame, res_limit) <= last_limit_at) begin
           fail($sformatf("res_limit moved back from %h to %h", last_limit, res_limit));
         end
-        if (events[found].frame > frame_a + 1 || events[found].frame > frame_b + 1) begin
+        if (e.frame > frame_a + 1 || e.frame > frame_b + 1) begin
           fail($sformatf("res_limit %h published two frames ahead of progress %h %h", res_limit, progress_a, progress_b));
         end
-        last_limit_at = whole(events[found].frame, res_limit);
+        last_limit_at = whole(e.frame, res_limit);
       end
       // A lane must not read a limit ahead of its next pair as behind it
       if (found >= 0) begin
         logic [23:0] next;
         int          frame;
         longint      at;
-        at   = whole(events[found].frame, res_limit);
+        at   = whole(e.frame, res_limit);
         next = next_pos(progress_a, frame_a, frame);
         if (at >= whole(frame, next) && !at_or_after(res_limit, next)) begin
           fail($sformatf("res_limit %h reads as behind lane a at %h", res_limit, progress_a));
@@ -614,8 +660,11 @@ module fetch_tb;
     int cycles;
     break_check = $test$plusargs("break");
     short_run   = $test$plusargs("short");
+    fold_run    = $test$plusargs("fold");
     if (short_run) begin
       build_short_script();
+    end else if (fold_run) begin
+      build_fold_script();
     end else begin
       build_script();
     end
@@ -657,6 +706,8 @@ module fetch_tb;
       if (half_range_limits == 0) fail("no limit published half the range after the one before");
       if (stalls == 0) fail("no planner stall");
       if (frame_turn_waits == 0) fail("no frame's first limit waited for the frame before");
+    end else if (fold_run) begin
+      if (raise_index != raises.size()) fail($sformatf("%0d of %0d limits raised", raise_index, raises.size()));
     end else begin
       if (split_rows == 0) fail("no 4 KB split exercised");
       if (line_turn_waits == 0) fail("no line-turn wait exercised");
@@ -664,8 +715,8 @@ module fetch_tb;
       if (area_waits == 0) fail("no area wait exercised");
     end
 
-    $display("fetch_tb: %0d segments, %0d bursts, %0d split rows, %0d limit updates, %0d half-range limits, %0d line-turn wait cycles, %0d area wait cycles, %0d frame-turn limit wait cycles, %0d late slot reuses, %0d planner stalls, %0d cycles",
-             segs.size(), bursts.size(), split_rows, limit_updates, half_range_limits, line_turn_waits, area_waits, frame_turn_waits, late_reuse_allocs, stalls, cycles);
+    $display("fetch_tb: %0d segments, %0d bursts, %0d split rows, %0d limit updates, %0d raised, %0d half-range limits, %0d line-turn wait cycles, %0d area wait cycles, %0d frame-turn limit wait cycles, %0d late slot reuses, %0d planner stalls, %0d cycles",
+             segs.size(), bursts.size(), split_rows, limit_updates, raise_index, half_range_limits, line_turn_waits, area_waits, frame_turn_waits, late_reuse_allocs, stalls, cycles);
     if (errors == 0) begin
       $display("PASS fetch_tb");
     end else begin

@@ -45,19 +45,21 @@ run_bench() {
   fi
 }
 
-# Frames of one line, far fewer segments than the ring holds
-run_short() {
+# Frames of one line, far fewer segments than the ring holds (+short), and
+# lines whose segments close out of order, so that limits are raised (+fold)
+run_mode() {
+  local mode=$1
   local dir=$BUILD/fetch_tb
   if [ ! -x "$dir/fetch_tb" ]; then
-    echo "FAIL fetch_tb +short (no build)"
+    echo "FAIL fetch_tb +$mode (no build)"
     status=1
-  elif ! timeout 600 "$dir/fetch_tb" +verilator+seed+1 +short > "$dir.short.log" 2>&1 || ! grep -q "^PASS fetch_tb" "$dir.short.log"; then
-    echo "FAIL fetch_tb +short"
-    tail -5 "$dir.short.log"
+  elif ! timeout 600 "$dir/fetch_tb" +verilator+seed+1 +$mode > "$dir.$mode.log" 2>&1 || ! grep -q "^PASS fetch_tb" "$dir.$mode.log"; then
+    echo "FAIL fetch_tb +$mode"
+    tail -5 "$dir.$mode.log"
     status=1
   else
-    grep "fetch_tb:" "$dir.short.log" || true
-    echo "PASS fetch_tb +short"
+    grep "fetch_tb:" "$dir.$mode.log" || true
+    echo "PASS fetch_tb +$mode"
   fi
 }
 
@@ -82,7 +84,7 @@ mutant() {
     status=1
     return
   fi
-  for mode in "" +short; do
+  for mode in "" +short +fold; do
     if timeout 600 "$dir/fetch_tb" +verilator+seed+1 $mode > "$dir$mode.log" 2>&1 && grep -q "^PASS fetch_tb" "$dir$mode.log"; then
       continue
     fi
@@ -96,7 +98,8 @@ mutant() {
 }
 
 run_bench fetch_tb "$RTL/ldc_fetch.sv"
-run_short
+run_mode short
+run_mode fold
 run_bench axi_master_tb "$RTL/ldc_axi_master.sv"
 run_bench broadcaster_tb "$RTL/ldc_sram_256x128.sv" "$UNIT/fetch_fakeram_256x128.sv" "$RTL/ldc_broadcaster.sv"
 
@@ -107,6 +110,9 @@ if [ "${FAULTS:-1}" = 1 ]; then
   mutant fault_limit_lead "limit_settled \&\& limit_clear;" "limit_settled;"
   mutant fault_limit_next_frame "limit_forward <= lim_next_frame || " "limit_forward <= "
   mutant fault_release_frame "(progress\[POS_W-1\] == point\[POS_W-1\]) \&\& " ""
+  mutant fault_no_raise "assign raise = stop_seen" "assign raise = 1'b0 \&\& stop_seen"
+  mutant fault_no_skip "prep_passed <= passed_by(res_limit, held_pos) \&\& frame_clear;" "prep_passed <= 1'b0;"
+  mutant fault_skip_any_frame "prep_passed <= passed_by(res_limit, held_pos) \&\& frame_clear;" "prep_passed <= passed_by(res_limit, held_pos);"
 fi
 
 exit $status
