@@ -62,3 +62,4 @@ top_23,ldc_top,46e7418 (RTL of the six mends; flow ccb5973: branch buffers over 
 top_24,ldc_top,0adcb0a (RTL: planner search register without its constant bit; flow a85347e: spine and placement density 0.65, remote leaf groups; lane views of lane_13),6 GDS (ECO round of two passes; whole sign-off SIGNOFF FAIL only on six stale pending rows (removed) and the open levels and bench items; die 156,537 um2; flat skew 78.9 ps),3.1,,8.2,0,0,,top_24_closure.rst
 top_23eco,ldc_top,46e7418 (ECO round on run top_23's routed base),6 ECO round (stopped in its first pass's detailed routing at 43.7 GB beside run top_24's global route; superseded by top_24),,,,,,,top_24_closure.rst
 top_25,ldc_top,d8f5a47 (RTL: raised limit and aborted start; flow as top_24; lane views of lane_13),5_1 global route (stopped: overflow 134 to 1131 over seven rounds of 30 iterations above the staging buffers),,,,134,,,top_25_ring_presetn.rst
+top_25b,ldc_top,d8f5a47 (RTL as top_25; flow 37e8c53: staging buffers 30 um from the north edge; lane views of lane_13; 10 threads to global route and 14 for detailed route),6 GDS (routed base; global route 0 overflow after 25 extra iterations; detailed route 0 violations; ECO round and sign-off not run),-228.6,-35463.4,,0,0,,top_25_ring_presetn.rst

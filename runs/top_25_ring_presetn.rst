@@ -84,6 +84,37 @@ Run top_25b
 -----------
 
 Run ``top_25b`` places the staging buffers 30 um from the north edge
-instead of 26 um, so that the strip above them holds four more micrometres
-of horizontal tracks, and runs from synthesis on 10 threads beside the
-stopped run.
+instead of 26 um (commit 37e8c53), so that the strip above them holds four
+more micrometres of horizontal tracks. It ran from synthesis to global
+routing on 10 threads and detailed routing on 14. The following table gives
+its flow figures beside those of run ``top_24``.
+
+===========================================  ===============  ===============
+Figure (flow, SS)                            top_24           top_25b
+===========================================  ===============  ===============
+Cells at synthesis (hierarchy count)         91,848           94,052
+Die area                                     156,537 um2      156,931 um2
+Setup WNS after detailed placement           -265.5 ps        -466.2 ps
+Tree repair, setup WNS before and after      -341.7,          -513.8,
+                                             +0.02 ps         +0.19 ps
+Hold buffers of the tree stage               4,618            5,117
+Global route overflow                        0                0
+Extra iterations of the global route         8                25
+Setup WNS after the repair at global route   +7.0 ps          +0.04 ps
+Hold after the repair at global route        met              -20.3 ps on
+                                                              scan inputs
+Detailed route: violations, time, memory     0, 85 min,       0, 101 min,
+                                             35.9 GB          38.9 GB
+Routed base, setup WNS and TNS (ORFS)        -28.0 ps,        -228.6 ps,
+                                             -561.4 ps        -35,463 ps
+===========================================  ===============  ===============
+
+The overflow of its congestion reports fell from 87,505 gcell edges at the
+fifth extra iteration to 371 at the fifteenth and 1 to 3 at the twentieth
+and twenty-fifth. The hold left after the global route's repair lies on the
+scan inputs of the broadcasters' read-ahead registers, for the ECO round.
+The routed base's worst path in the flow's final report runs from the core
+reset synchronizer's output to the copy handshake's ready synchronizer, and
+its worst slew slack is -571 ps. These paths were not read further. The
+ECO round, the whole sign-off, the own checks, the scan shift simulation,
+the layout picture and the hand-off views were not run on this run.

@@ -82,7 +82,14 @@ raised limit and the aborted copy start; record
 overflow stayed between 134 and 1,131 gcell edges over seven rounds of 30
 iterations, all of it in the strip between the staging buffers and the north
 edge, and the run was stopped. Run `top_25b` places the staging buffers 30 um
-from the north edge instead of 26 um and was still running at this commit.
+from the north edge instead of 26 um (commit 37e8c53). Its global route
+ends with no overflow after 25 extra iterations, at +0.04 ps of setup and
+-20.3 ps of hold on scan inputs after its repair. Detailed routing ends
+with no violation (101 minutes, 38.9 GB), and the flow's final report reads
+-228.6 ps of setup (TNS -35,463 ps) on the routed base, worst from the core
+reset synchronizer to the copy handshake's ready synchronizer. Its ECO
+round, whole sign-off and own checks were not run, so the signed figures
+below remain those of `top_24`.
 
 The top's latest run with an ECO round before it is `top_22` (RTL of commit e83609b, flow of commits
 ca471b4 and ef0fffb, lanes of run `lane_12`'s ECO round; record
