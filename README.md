@@ -38,7 +38,7 @@ ring stop and of a frame start lost to `presetn`, followed from failing
 bench runs and sign-off reports (section RTL freeze).
 The layout runs named below were made on the RTL before the six mends,
 except where a run says otherwise. No layout of the RTL of the sixth change
-(commit d8f5a47) has been completed yet, so the signed figures below are
+(commit d8f5a47) has been signed off yet, so the signed figures below are
 those of run `top_24` on the RTL before it.
 
 The lane's latest sign-off is that of run `lane_12` (RTL 3df33e4, flow
