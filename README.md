@@ -141,7 +141,7 @@ are estimates.
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles in both AXI orders | met | bench `workload`, commit 2b528a3 |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
 | Core clock, lane, routed | 909 ps | setup +5.1 ps at SS, hold +5.5 ps (sign-off, routed, after the ECO round); run `lane_11`, read by the top: +4.3 ps and +6.5 ps | met | run `lane_12` ECO round (RTL 3df33e4, flow 806d998, ECO script 4a736d4, on 14 threads), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_24` after its ECO round (two passes): setup +3.1 ps at SS, hold +8.2 ps at FF, worst slew 301 ps at SS, 0 pins over the 320 ps bar (sign-off); routed base -28.0 ps, TNS -561.4 ps, 509 slew pins (ORFS final report); run `top_23`'s routed base: -53.0 ps | met on `top_24` | run `top_24` (RTL 0adcb0a, flow a85347e, lanes of run `lane_13`; whole sign-off, `runs/top_24_closure.rst`) |
+| Core clock, top | 909 ps | run `top_24` after its ECO round (two passes): setup +3.1 ps at SS, hold +8.2 ps at FF, worst slew 301 ps at SS, 0 pins over the 320 ps bar (sign-off); routed base -28.0 ps, TNS -561.4 ps, 509 slew pins (ORFS final report); run `top_23`'s routed base: -53.0 ps | met on `top_24` (RTL 0adcb0a, before the sixth change); open on the RTL of d8f5a47: run `top_25b`'s routed base reads -228.6 ps (TNS -35,463 ps) in the flow's final report, and its ECO round and sign-off were not run | runs `top_24` (RTL 0adcb0a, flow a85347e, lanes of run `lane_13`; whole sign-off, `runs/top_24_closure.rst`) and `top_25b` (RTL d8f5a47, flow 37e8c53; `runs/top_25_ring_presetn.rst`) |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
 | Top size | 15,000 cells (planned 126,000 at RTL freeze) | 92,213 cells at synthesis with buffers (73,935 before the six mends, 64,865 then without buffers and ties); die 156,537 um2 against its 157,000 um2 goal (`top_23`: 160,540 um2) | within the planned size and the die goal | run `top_24` (0adcb0a), whole sign-off |
 | Lane utilization, routed | 52% | 51.8% (the same in run `lane_11`) | met | run `lane_12` ECO round |
