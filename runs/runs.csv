@@ -63,3 +63,4 @@ top_24,ldc_top,0adcb0a (RTL: planner search register without its constant bit; f
 top_23eco,ldc_top,46e7418 (ECO round on run top_23's routed base),6 ECO round (stopped in its first pass's detailed routing at 43.7 GB beside run top_24's global route; superseded by top_24),,,,,,,top_24_closure.rst
 top_25,ldc_top,d8f5a47 (RTL: raised limit and aborted start; flow as top_24; lane views of lane_13),5_1 global route (stopped: overflow 134 to 1131 over seven rounds of 30 iterations above the staging buffers),,,,134,,,top_25_ring_presetn.rst
 top_25b,ldc_top,d8f5a47 (RTL as top_25; flow 37e8c53: staging buffers 30 um from the north edge; lane views of lane_13; 10 threads to global route and 14 for detailed route),6 GDS (routed base; global route 0 overflow after 25 extra iterations; detailed route 0 violations; ECO round and sign-off not run),-228.6,-35463.4,,0,0,,top_25_ring_presetn.rst
+top_25b_eco,ldc_top,d8f5a47 (ECO round of three passes on run top_25b's routed base; flow ee3a488),6 GDS (whole sign-off SIGNOFF FAIL: setup -8.5 ps on 13 endpoints; 2 slew pins at SS; AXI port registers' skew 77.1 ps; one router spacing violation at u_broadcaster0's staging memory; DRC and LVS pass; flat skew 112.2 ps),-8.5,-45.8,8.1,0,1,15421.1,top_25_ring_presetn.rst

@@ -15,16 +15,16 @@ ldc_lane,timed_endpoints,35208
 ldc_lane,wire_length_um,466465
 ldc_top,bench_lane_issue_pct,97.54
 ldc_top,bench_max_latency_cycles,26
-ldc_top,cell_area_um2,15020
-ldc_top,core_area_um2,154772
-ldc_top,die_area_um2,156537
+ldc_top,cell_area_um2,15421.1
+ldc_top,core_area_um2,155163
+ldc_top,die_area_um2,156931
 ldc_top,excepted_endpoints,1628
 ldc_top,exceptions,14
-ldc_top,hold_slack_ns,0.008151
+ldc_top,hold_slack_ns,0.008057
 ldc_top,max_delays_ns,0.909
 ldc_top,period_ns,0.909
-ldc_top,power_mw,484.113
-ldc_top,setup_slack_ns,0.003054
-ldc_top,synth_cells,91841
-ldc_top,timed_endpoints,65586
-ldc_top,wire_length_um,831031
+ldc_top,power_mw,484.977
+ldc_top,setup_slack_ns,-0.008462
+ldc_top,synth_cells,94045
+ldc_top,timed_endpoints,65802
+ldc_top,wire_length_um,899792

@@ -113,8 +113,113 @@ The overflow of its congestion reports fell from 87,505 gcell edges at the
 fifth extra iteration to 371 at the fifteenth and 1 to 3 at the twentieth
 and twenty-fifth. The hold left after the global route's repair lies on the
 scan inputs of the broadcasters' read-ahead registers, for the ECO round.
-The routed base's worst path in the flow's final report runs from the core
-reset synchronizer's output to the copy handshake's ready synchronizer, and
-its worst slew slack is -571 ps. These paths were not read further. The
-ECO round, the whole sign-off, the own checks, the scan shift simulation,
-the layout picture and the hand-off views were not run on this run.
+
+The routed base's worst setup path in the flow's final report (-228.6 ps)
+runs inside ``u_broadcaster1``, from the read-ahead head pointer
+``ahead_head[0]`` to the group buffer register ``ent_pix[43]``, through two
+BUFx2 cells that each drive ten loads on 52 fF, with 290 and 505 ps of
+slew at their loads. The report's first path, from the core reset
+synchronizer to ``u_enable_sync`` (a recovery check), meets by 549.5 ps.
+The worst slew slack is -571 ps.
+
+ECO round
+---------
+
+``make top-eco`` ran its three passes on the routed base (14 threads;
+221 minutes with the final report and the GDS). The first pass's own
+extraction counted 1,507 load pins over the slew limit, of which the
+placement estimate that the repair uses saw 213; the pass split 274 nets
+halfway, and its slew repair, setup repair and hold repair added 84, 14
+and 49 buffers. The following table gives each pass's extraction.
+
+====  ====================  =========  =========  =====================
+Pass  Nets routed           Setup      Hold       Pins over 320 ps slew
+====  ====================  =========  =========  =====================
+1     1,698 changed,        -33.9 ps   +2.9 ps    8
+      421 new
+2     291 changed, 27 new   -22.5 ps   -0.2 ps    16
+3     108 changed, 12 new   -8.5 ps    +8.1 ps    8
+====  ====================  =========  =========  =====================
+
+Each pass's detailed route left one to three metal spacing violations on
+M2 at x = 249.57 um, where two nets' wires (``slew_split_net_25811825``,
+split by the first pass, and ``net2511``) pass the west edge of
+``u_broadcaster0``'s staging memory at y = 260.4 to 264.0 um; the router's
+stubborn-tile iterations did not clear them. The flow's final report reads
+-8.46 ps of setup (TNS -45.8 ps), worst from ``u_fetch0.row_addr[5]`` to
+``u_axi_master.g_eye[0].run_start[2][2]``: 840 ps from the launch clock
+pin to the data pin, through a chain of majority and XOR cells, and the
+capture register's clock arrives 58 ps before the launch register's
+(446.8 ps against 388.4 ps after the edge).
+
+Sign-off and own checks
+-----------------------
+
+The whole ``signoff run`` on the ECO round (``-j 12``, ``--record``, 55
+minutes) ends SIGNOFF FAIL with 20 checks passing, failing routing, slack,
+clocks and electrical, and open on the bench, coverage, mutants, gatesim
+and levels items. The own checks (``make -k own-checks-top``) and the scan
+shift simulation (``make scan-shift-top``) ran beside it. The following
+table gives the figures.
+
+=====================================  =======================================
+Figure (ECO round of top_25b)          Result
+=====================================  =======================================
+Setup, SS (sign-off)                   -8.5 ps, 13 of 32,648 endpoints miss
+                                       (TNS -45.8 ps); the report's five
+                                       worst are ``run_start`` registers of
+                                       ``u_axi_master``'s eye 0 fed from
+                                       ``u_fetch0``; TT +120.4 ps, FF +165.9
+                                       ps
+Hold (sign-off)                        +8.1 ps at FF, +9.2 ps at SS
+Slew (sign-off)                        2 pins over 320 ps at SS (393.6 ps at
+                                       ``slew_split_212027/A``, 366.1 ps at
+                                       ``_093292_/Y``); none at TT and FF
+Port registers' skew (sign-off)        20 of 466 over 45.45 ps at SS, worst
+                                       77.1 ps at ``u_axi_master.wdata_q[73]``,
+                                       which the ECO round's late-sink rule
+                                       moved to a later leaf
+Routing (sign-off)                     one M2 spacing violation between
+                                       ``net2511`` and ``u_broadcaster0``'s
+                                       staging memory at (249.576, 260.433) um
+DRC and LVS (sign-off)                 pass (DRC on 323 of 1,612 windows)
+Static drop (sign-off, est.)           VDD 2.02% at lane 1, VSS 1.92% at
+                                       lane 3
+RTL comparison (sign-off)              pass; 24 of 49,008 compare points
+                                       (``u_fetch0.row_addr``) rest on 20,000
+                                       random cycles
+Die and cells (sign-off)               156,931 um2 (goal 157,000 um2); 94,045
+                                       cells at synthesis
+Power (sign-off, est.)                 485.0 mW
+SLVT share (own check)                 top 11.3%, chip 12.3% of 392,736 cells
+Clock trunks (own check)               218.30 um of trunk wire on M2 to M4 on
+                                       145 nets (fails)
+Padding and M7 reserve (own check)     0 of 12,962 padded cells without a free
+                                       site; all 2,694 reserved tracks free
+Flat timing (own check)                setup -8.5 ps (func, SS), hold +6.6 ps
+                                       (FF); skew 112.2 ps at SS and 109.8 ps
+                                       at FF against 100 ps (fails), insertion
+                                       544.7 ps at SS, latest at
+                                       ``u_axi_master.wdata_q[73]``
+Scan shift (own check)                 ``SCAN_SHIFT PASS``, 49,739 flops, all
+                                       on chains
+Levels (sign-off)                      open: the lane's recorded report
+                                       says OPEN and, by the check's reading,
+                                       predates three files of the sixth
+                                       change (``ldc_cdc_handshake``,
+                                       ``ldc_planner``, ``ldc_fetch``) that
+                                       the lane's design does not list; the
+                                       lane's sign-off was not run again
+=====================================  =======================================
+
+The gate-level runs pass on both netlists except the steepest lines' run,
+which fails on the RTL too. The mutant check's run without a mutant fails
+the workload on the RTL as Yosys reads it, as on run ``top_24``.
+
+Open after this run: the 8.5 ps of setup (worst on the AXI run-start registers),
+two slew pins, the AXI port registers' skew and the flat skew (both worst
+at a register that the late-sink rule moved; which of the other 19 port
+registers over the bar it moved was not read), and the one spacing
+violation beside the staging memory. The next step is a second ECO round from the sign-off
+extraction (``make top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2``) with
+the late-sink moves held within the port skew bar; neither was run.

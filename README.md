@@ -17,11 +17,12 @@ tile-cache banks stand in two groups in the west half, each pair of columns
 facing a shared channel, and the map and filter pipeline fills the east half
 up to the port edge that faces the spine. The red strips are the placement
 blockages at the row ends without a via stack. The top of run `top_22`
-reads this lane's views. The routed top of run `top_22` (ECO round) is in
-`runs/top_22_routed.png`: the four lanes around the spine, the staging
-buffers at its north end, the merges at its south end and the gaze capture
-at the west end of the channel between lanes 0 and 2 (earlier tops in
-`runs/top_19_routed.png`, `runs/top_17_routed.png`, `runs/top_14_routed.png`,
+reads this lane's views. The routed top of run `top_25b` (ECO round, RTL
+of the sixth change) is in `runs/top_25b_routed.png`: the four lanes
+around the spine, the staging buffers at its north end, the merges at its
+south end and the gaze capture at the west end of the channel between
+lanes 0 and 2 (earlier tops in `runs/top_24_routed.png`,
+`runs/top_23_routed.png`, `runs/top_22_routed.png`, `runs/top_19_routed.png`, `runs/top_17_routed.png`, `runs/top_14_routed.png`,
 `runs/top_13_routed.png`, `runs/top_12_routed.png`, `runs/top_11_routed.png`
 and `runs/top_07_placed.png`; the lane of run `lane_11`, which `top_19`
 read, in `runs/lane_10_routed.png`).
@@ -37,9 +38,12 @@ planner's search register without a constant bit and the mends of the slot
 ring stop and of a frame start lost to `presetn`, followed from failing
 bench runs and sign-off reports (section RTL freeze).
 The layout runs named below were made on the RTL before the six mends,
-except where a run says otherwise. No layout of the RTL of the sixth change
-(commit d8f5a47) has been signed off yet, so the signed figures below are
-those of run `top_24` on the RTL before it.
+except where a run says otherwise. The layout of the sixth change's RTL
+(commit d8f5a47), run `top_25b`, is routed and through its ECO round, and
+its whole sign-off fails on 8.5 ps of setup, two slew pins, the AXI port
+registers' skew and one router spacing violation; the targets table gives
+its figures, and those of run `top_24` (RTL before the sixth change, whose
+sign-off failed only on stale pending rows) beside them where they differ.
 
 The lane's latest sign-off is that of run `lane_12` (RTL 3df33e4, flow
 806d998, ECO round of 4a736d4; record `runs/top_21_eco_sources.rst`). It keeps the
@@ -74,7 +78,7 @@ with no overflow and -9.1 ps of setup, detailed routing with no violation
 report. Its ECO round, own checks, scan shift and hand-off views were not
 run. The whole `signoff run` on the routed base (`-D variant=base`) ends SIGNOFF FAIL with 18 checks passing (DRC on the 329 of 1,643 windows that the command drew, LVS, routing, equivalence and the timing constraints among them): setup -53.0 ps at SS (248 endpoints, worst inside `u_broadcaster0`'s read-ahead buffer) and 481 slew pins, both left for the ECO round; hold meets; the VSS drop is 2.68% against 2.5% at lane 3; the RTL comparison finds `u_planner*.low_pair_q[22]` dropped by synthesis; the die, 160,540 um2, is over its 157,000 um2 goal; the AXI and gaze port registers' skew is open (68 of 466, worst 58.8 ps, against 89 and 69.3 ps on `top_22`); the levels check stays open on the lane's SIGNOFF OPEN.
 
-Run `top_24` (RTL of commit 0adcb0a, flow of commits a85347e and 6944bd3, lanes of run `lane_13`; record `runs/top_24_closure.rst`, picture `runs/top_24_routed.png`) is the latest top and supersedes `top_23`: spine and placement density 0.65 (die 156,537 um2), the gaze region's leaf groups tapped higher in the tree, the planner's search register without its constant bit. Its ECO round of two passes ends at setup +3.1 ps and hold +8.2 ps in its own extraction. The whole `signoff run` on it ends SIGNOFF FAIL only on six stale pending rows of `top_23` (setup, slew, port skew, VSS drop, RTL comparison, die area), under which nothing fails and which were removed after the run, and stays open on the levels and bench items; DRC, LVS, routing, equivalence and power pass. The run was not made again after the rows were removed, Its own checks pass except the clock trunk rule (206.90 um of trunk wire below M5), flat timing passes (skew 78.9 ps, insertion 506.2 ps at SS), and the scan shift simulation passes; its hand-off views were not built. The targets table gives `top_24`'s figures wherever they were read; the hand-off views were not built on it.
+Run `top_24` (RTL of commit 0adcb0a, flow of commits a85347e and 6944bd3, lanes of run `lane_13`; record `runs/top_24_closure.rst`, picture `runs/top_24_routed.png`) supersedes `top_23` and is the latest top on the RTL before the sixth change: spine and placement density 0.65 (die 156,537 um2), the gaze region's leaf groups tapped higher in the tree, the planner's search register without its constant bit. Its ECO round of two passes ends at setup +3.1 ps and hold +8.2 ps in its own extraction. The whole `signoff run` on it ends SIGNOFF FAIL only on six stale pending rows of `top_23` (setup, slew, port skew, VSS drop, RTL comparison, die area), under which nothing fails and which were removed after the run, and stays open on the levels and bench items; DRC, LVS, routing, equivalence and power pass. The run was not made again after the rows were removed, Its own checks pass except the clock trunk rule (206.90 um of trunk wire below M5), flat timing passes (skew 78.9 ps, insertion 506.2 ps at SS), and the scan shift simulation passes; its hand-off views were not built. The targets table gives `top_24`'s figures wherever they were read; the hand-off views were not built on it.
 
 Run `top_25` lays out the RTL of the sixth change (commit d8f5a47, the
 raised limit and the aborted copy start; record
@@ -86,10 +90,27 @@ from the north edge instead of 26 um (commit 37e8c53). Its global route
 ends with no overflow after 25 extra iterations, at +0.04 ps of setup and
 -20.3 ps of hold on scan inputs after its repair. Detailed routing ends
 with no violation (101 minutes, 38.9 GB), and the flow's final report reads
--228.6 ps of setup (TNS -35,463 ps) on the routed base, worst from the core
-reset synchronizer to the copy handshake's ready synchronizer. Its ECO
-round, whole sign-off and own checks were not run, so the signed figures
-below remain those of `top_24`.
+-228.6 ps of setup (TNS -35,463 ps) on the routed base, worst inside
+`u_broadcaster1` through two BUFx2 cells with 290 and 505 ps of slew at
+their loads; the ECO round's own extraction counted 1,507 pins over the slew
+limit where the placement estimate saw 213. The ECO round (`make top-eco`,
+three passes, 221 minutes) ends at -8.5 ps of setup, +8.1 ps of hold and 8
+pins over 320 ps in its own extraction (passes 1 and 2: -33.9 and -22.5
+ps). The whole `signoff run` on it ends SIGNOFF FAIL with 20 checks passing:
+setup -8.5 ps at SS on 13 endpoints (TNS -45.8 ps), the worst five of them
+`run_start` registers of `u_axi_master`'s eye 0 fed from `u_fetch0`, 2 slew pins at SS (worst 393.6 ps), the AXI port registers'
+skew (20 of 466 over 45.45 ps, worst 77.1 ps at `u_axi_master.wdata_q[73]`,
+which the round's late-sink rule moved to a later leaf) and one M2 spacing
+violation between a net and `u_broadcaster0`'s staging memory; hold (+8.1
+ps), DRC, LVS, the static drop (VDD 2.02%, VSS 1.92%), equivalence, the RTL
+comparison, power and the die goal (156,931 um2) pass, and the levels and
+bench items stay open. Its own checks fail on the flat skew (112.2 ps
+against 100 ps, at the same moved register) and the clock trunk rule
+(218.30 um), and pass SLVT share, padding and the M7 reserve; the scan shift
+simulation passes (49,739 flops). Record `runs/top_25_ring_presetn.rst`,
+picture `runs/top_25b_routed.png`. A second ECO round from the sign-off
+extraction, with the late-sink moves held within the port skew bar, was
+not run; the hand-off views were not built on it.
 
 The top's latest run with an ECO round before it is `top_22` (RTL of commit e83609b, flow of commits
 ca471b4 and ef0fffb, lanes of run `lane_12`'s ECO round; record
@@ -141,26 +162,26 @@ are estimates.
 | Latency, issue to pixel out | at most 28 cycles | 26 cycles in both AXI orders | met | bench `workload`, commit 2b528a3 |
 | Full frame at 120 Hz | 94.3% over the frame | port bound 83.3% over the frame with 1,152-pixel buffers; steepest lines 61.1% even with 768 x 768 | open: rows are fetched and sent again on every line (spec 11.2) | `model/fetch_envelope.py` (commit 73911f8), bench `top_edge` (d50d62c) |
 | Core clock, lane, routed | 909 ps | setup +5.1 ps at SS, hold +5.5 ps (sign-off, routed, after the ECO round); run `lane_11`, read by the top: +4.3 ps and +6.5 ps | met | run `lane_12` ECO round (RTL 3df33e4, flow 806d998, ECO script 4a736d4, on 14 threads), `runs/signoff.csv` |
-| Core clock, top | 909 ps | run `top_24` after its ECO round (two passes): setup +3.1 ps at SS, hold +8.2 ps at FF, worst slew 301 ps at SS, 0 pins over the 320 ps bar (sign-off); routed base -28.0 ps, TNS -561.4 ps, 509 slew pins (ORFS final report); run `top_23`'s routed base: -53.0 ps | met on `top_24` (RTL 0adcb0a, before the sixth change); open on the RTL of d8f5a47: run `top_25b`'s routed base reads -228.6 ps (TNS -35,463 ps) in the flow's final report, and its ECO round and sign-off were not run | runs `top_24` (RTL 0adcb0a, flow a85347e, lanes of run `lane_13`; whole sign-off, `runs/top_24_closure.rst`) and `top_25b` (RTL d8f5a47, flow 37e8c53; `runs/top_25_ring_presetn.rst`) |
+| Core clock, top | 909 ps | run `top_25b` after its ECO round (three passes): setup -8.5 ps at SS on 13 endpoints (TNS -45.8 ps), hold +8.1 ps at FF, 2 pins over the 320 ps slew bar at SS (worst 393.6 ps) (sign-off); routed base -228.6 ps (ORFS final report); run `top_24` (RTL 0adcb0a, before the sixth change): +3.1 ps, +8.2 ps, worst slew 301 ps | open on the RTL of d8f5a47 (met on `top_24`'s RTL) | runs `top_25b` (RTL d8f5a47, flow 37e8c53, ECO round at ee3a488, lanes of run `lane_13`; whole sign-off, `runs/top_25_ring_presetn.rst`) and `top_24` (`runs/top_24_closure.rst`) |
 | Lane size | 28,000 cells (planned 130,000 at RTL freeze) | 64,864 cells at synthesis, `FRAC_W` 16 | within the planned size | run `lane_07` (3df33e4), size table in the specification, section 1 |
-| Top size | 15,000 cells (planned 126,000 at RTL freeze) | 92,213 cells at synthesis with buffers (73,935 before the six mends, 64,865 then without buffers and ties); die 156,537 um2 against its 157,000 um2 goal (`top_23`: 160,540 um2) | within the planned size and the die goal | run `top_24` (0adcb0a), whole sign-off |
+| Top size | 15,000 cells (planned 126,000 at RTL freeze) | 94,045 cells at synthesis with buffers (92,213 on `top_24`; 73,935 before the six mends, 64,865 then without buffers and ties); die 156,931 um2 against its 157,000 um2 goal | within the planned size and the die goal | run `top_25b` (d8f5a47), whole sign-off |
 | Lane utilization, routed | 52% | 51.8% (the same in run `lane_11`) | met | run `lane_12` ECO round |
-| SLVT share | at most 28% of cells | lane 12.7%, top 10.3%, chip 12.1% of 389,272 cells, routed | met | runs `lane_12` and `top_24` ECO rounds, `make own-checks-top` |
+| SLVT share | at most 28% of cells | lane 12.7%, top 11.3%, chip 12.3% of 392,736 cells, routed | met | runs `lane_12` and `top_25b` ECO rounds, `make own-checks-top` |
 | Clock skew, lane | 100 ps (60 ps as the lane's share of the flat budget) | 33.1 ps slow, 40.3 ps fast (run `lane_11`: 30.0 and 35.5 ps); port registers within their bar at sign-off | met | run `lane_12` ECO round, `make own-checks-lane` and sign-off |
-| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_24` (ECO round): 506.2 ps and 78.9 ps slow, 352.7 ps and 70.2 ps fast; flat setup +3.0 ps and hold +8.7 ps (func, slow), `FLAT_STA PASS`; port registers' skew at sign-off 26.9 ps at most (bar 45.45 ps); run `top_22`: 112.1 ps of skew | met | run `top_24` ECO round, `make flat-sta-top` and sign-off |
+| Insertion delay and skew, flat | 600 ps and 100 ps | flat through the routed top of run `top_25b` (ECO round): 544.7 ps and 112.2 ps slow, 386.4 ps and 109.8 ps fast, latest at `u_axi_master.wdata_q[73]`, which the round's late-sink rule moved to a later leaf; flat setup -8.5 ps (func, slow), hold +6.6 ps (fast), `FLAT_STA FAIL`; port registers' skew at sign-off 77.1 ps (20 of 466 over the 45.45 ps bar); run `top_24`: 506.2 ps and 78.9 ps, port skew 26.9 ps | open on `top_25b` (met on `top_24`) | run `top_25b` ECO round, `make flat-sta-top` and sign-off |
 | Static IR drop, lane | 0.5% of the 3% | VDD 0.322%, VSS 0.338% (est.) with placement blockages at the row ends without a via stack; run `lane_11`, read by the top: VSS 0.561% and VDD 0.477% at a tree buffer at such a row end (0.985% in run `lane_07` beside the banks' grid halo) | met on `lane_12` | run `lane_12` ECO round, whole sign-off; `runs/top_21_eco_sources.rst` |
-| Static IR drop, top | 2.5% of the 3% | run `top_24`: VDD 2.14%, VSS 1.98% from the specification's bump sources with each lane drawing its 99.55 mW (est.); run `top_23`: VSS 2.68% at lane 3; run `top_22`: VDD 2.17%, VSS 1.69% | met | run `top_24` ECO round, whole sign-off |
-| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 123.48 um on 77 nets in the lane, 206.90 um on 149 nets in the top (`top_22`: 168.53 um on 103 nets) | open | runs `lane_12` and `top_24` ECO rounds, `make own-checks-top` |
-| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 12,202 in the top | met | runs `lane_12` and `top_24` ECO rounds |
-| M7 reserve on the top | a third free | all 2,687 reserved tracks free; 93.8% of all M7 tracks free of signal and clock wiring | met | run `top_24` ECO round |
-| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops (run `lane_12`); top: 49,685 flops, all on chains through the four lanes, `SCAN_SHIFT PASS` on the routed netlist of run `top_24` | met | `make scan-shift` on the ECO rounds of runs `lane_12` and `top_24` |
+| Static IR drop, top | 2.5% of the 3% | run `top_25b`: VDD 2.02% at lane 1, VSS 1.92% at lane 3, from the specification's bump sources with each lane drawing its 99.55 mW (est.); run `top_24`: VDD 2.14%, VSS 1.98%; run `top_23`: VSS 2.68% at lane 3 | met | run `top_25b` ECO round, whole sign-off |
+| Clock trunks on M5 and above | held | trunk wire on M2 to M4 beyond pin access: 123.48 um on 77 nets in the lane, 218.30 um on 145 nets in the top (`top_24`: 206.90 um on 149 nets) | open | runs `lane_12` and `top_25b` ECO rounds, `make own-checks-top` |
+| Padding | one site each side | 0 of 7,996 padded cells without it in the lane, 0 of 12,962 in the top | met | runs `lane_12` and `top_25b` ECO rounds |
+| M7 reserve on the top | a third free | all 2,694 reserved tracks free; 92.2% of all M7 tracks free of signal and clock wiring | met | run `top_25b` ECO round |
+| Scan shift | every chain | lane: 4 chains of 2,116 and 2,117 flops (run `lane_12`); top: 49,739 flops, all on chains through the four lanes, `SCAN_SHIFT PASS` on the routed netlist of run `top_25b` | met | `make scan-shift` on the ECO rounds of runs `lane_12` and `top_25b` |
 | Four-state reset | no unknown control output | 0 unknown in 83,068 samples over six phases | met | `make reset-xcheck` on the RTL of d8f5a47 |
 | Mutants | 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20 over the eleven runs that pass (three survivors argued equivalent in `signoff/pending`); lane 30 of 30 and 20 of 20 over the ten runs that passed before the handshake fix | not judged by the committed configuration while a run fails; the check's run without a mutant fails on every run, because Verilator misreads the part-selects that Yosys writes for one write of the broadcaster's group buffer (`signoff/pending`) | RTL 61e8461 and benches d50d62c and 1e4ed38 (top), RTL e645ca7 (lane), with a scratch configuration that left the failing run out |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 106 s of simulation for the top's twelve runs in `.ci/run` beside the top's global route (67 s on 0277573 before the runs `falling_ring` and `presetn_start` were added); the lane's runs were not timed again | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit d8f5a47 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | top: built by `make views-top` on the ECO round of run `top_22`; `make check-views-top` fails on 2 Liberty arcs, the clock to output of `pix1_valid` at TT and FF (22.28 and 16.88 ps under the routed timing against a 1% bar; within it at SS); every other arc, among them the gaze ready arcs that failed on `top_19`'s views, the LEF, netlist and SDC pass; `make figures-top` wrote its figures; lane: built and checked (pass) on the ECO round of run `lane_11` | open (top Liberty, 2 arcs) | runs `lane_11` and `top_22` ECO rounds |
 | Continuous integration | about 20 minutes | whole `.ci/run` 32 min 8 s from a clean clone with an empty HOME beside the top's global route (28 min 44 s on 6944bd3) | near | `.ci/run`, commit d8f5a47 |
-| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_24` (RTL 0adcb0a, before the sixth change; run `top_25` on its RTL stopped in global routing): SIGNOFF FAIL; every figure of setup, hold, slew, port skew, static drop, the RTL comparison (15,981 of 16,005 next states proved, the rest without a difference in 64 random runs) and the die goal passes, and those checks failed only on six pending rows of `top_23` under which nothing failed (removed after the run; the run was not made again); DRC, LVS, routing, equivalence and power pass; open the levels check (lane SIGNOFF OPEN) and the bench, coverage, gatesim and mutant items (the mutant check ends in an error: its run without a mutant fails the workload on the RTL as Yosys reads it); lane ECO rounds of runs `lane_12` and `lane_13`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL (a release run admits no open item); the top's release run was not made | open | `runs/signoff.csv`; `signoff/pending`; release run of commit 8b6fac8 |
+| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_25b` (RTL d8f5a47): SIGNOFF FAIL with 20 checks passing; fails setup (-8.5 ps), slew (2 pins), the AXI port registers' skew (77.1 ps) and routing (one M2 spacing violation beside `u_broadcaster0`'s staging memory); DRC, LVS, equivalence, the RTL comparison (24 of 49,008 compare points on random cycles), the static drop, power and the die goal pass; open the levels check (the lane's recorded report is OPEN and predates three files of the sixth change) and the bench, coverage, gatesim and mutant items (the mutant check ends in an error: its run without a mutant fails the workload on the RTL as Yosys reads it); run `top_24` (RTL 0adcb0a) failed only on six stale pending rows of `top_23`; lane ECO rounds of runs `lane_12` and `lane_13`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL (a release run admits no open item); the top's release run was not made | open | `runs/signoff.csv`; `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -300,7 +321,7 @@ stages run in `make signoff`.
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global and detailed routing, and GDS |
 | `make lane-eco`, `make lane-eco2` | the ECO round on the routed lane (repair, route and extraction in passes until it meets, three at most; on the top, input capture registers that miss setup move to later leaves in each pass), which sign-off and the top take, and a second round from the first one's sign-off extraction (not run) |
 | `make top-eco` | the ECO round on the routed top, which sign-off and the own checks take; with `TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_ECO_SPEF=DIR ECO_SETUP_MARGIN=30` a second round from a sign-off extraction with a setup margin (outside the chain) |
-| `make top-memory-tracks` | moves spine memories placed off the M4 pitch onto it in a global-route database (run `top_09`) |
+| `make top-memory-tracks` | moves spine memories placed off the M4 pitch onto it in a global-route database; it runs at commit fa889ac, written for run `top_09`'s database (flow c512e9f); from that commit on the floorplan generator places them on the pitch, so later runs do not call it |
 | `make lane-abstract` | the lane's LEF and Liberty that the top reads, one corner a session, without driving cells |
 | `make views`, `make check-views` | the hand-off views of both levels in `build/views` and their read-back check |
 | `make figures-top` | the integration notes' figures (clock arrivals by corner, outline, pins, straps) from the routed top and its views |
