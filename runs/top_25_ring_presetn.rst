@@ -143,7 +143,7 @@ Pass  Nets routed           Setup      Hold       Pins over 320 ps slew
 
 Each pass's detailed route left one to three metal spacing violations on
 M2 at x = 249.57 um, where two nets' wires (``slew_split_net_25811825``,
-split by the first pass, and ``net2511``) pass the west edge of
+split by the first pass, and ``net2511``) pass beside
 ``u_broadcaster0``'s staging memory at y = 260.4 to 264.0 um; the router's
 stubborn-tile iterations did not clear them. The flow's final report reads
 -8.46 ps of setup (TNS -45.8 ps), worst from ``u_fetch0.row_addr[5]`` to
@@ -186,8 +186,9 @@ DRC and LVS (sign-off)                 pass (DRC on 323 of 1,612 windows)
 Static drop (sign-off, est.)           VDD 2.02% at lane 1, VSS 1.92% at
                                        lane 3
 RTL comparison (sign-off)              pass; 24 of 49,008 compare points
-                                       (``u_fetch0.row_addr``) rest on 20,000
-                                       random cycles
+                                       rest on 20,000 random cycles (the
+                                       note names ``u_fetch0.row_addr[0]``
+                                       to ``[2]`` and 21 more)
 Die and cells (sign-off)               156,931 um2 (goal 157,000 um2); 94,045
                                        cells at synthesis
 Power (sign-off, est.)                 485.0 mW

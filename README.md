@@ -78,7 +78,7 @@ with no overflow and -9.1 ps of setup, detailed routing with no violation
 report. Its ECO round, own checks, scan shift and hand-off views were not
 run. The whole `signoff run` on the routed base (`-D variant=base`) ends SIGNOFF FAIL with 18 checks passing (DRC on the 329 of 1,643 windows that the command drew, LVS, routing, equivalence and the timing constraints among them): setup -53.0 ps at SS (248 endpoints, worst inside `u_broadcaster0`'s read-ahead buffer) and 481 slew pins, both left for the ECO round; hold meets; the VSS drop is 2.68% against 2.5% at lane 3; the RTL comparison finds `u_planner*.low_pair_q[22]` dropped by synthesis; the die, 160,540 um2, is over its 157,000 um2 goal; the AXI and gaze port registers' skew is open (68 of 466, worst 58.8 ps, against 89 and 69.3 ps on `top_22`); the levels check stays open on the lane's SIGNOFF OPEN.
 
-Run `top_24` (RTL of commit 0adcb0a, flow of commits a85347e and 6944bd3, lanes of run `lane_13`; record `runs/top_24_closure.rst`, picture `runs/top_24_routed.png`) supersedes `top_23` and is the latest top on the RTL before the sixth change: spine and placement density 0.65 (die 156,537 um2), the gaze region's leaf groups tapped higher in the tree, the planner's search register without its constant bit. Its ECO round of two passes ends at setup +3.1 ps and hold +8.2 ps in its own extraction. The whole `signoff run` on it ends SIGNOFF FAIL only on six stale pending rows of `top_23` (setup, slew, port skew, VSS drop, RTL comparison, die area), under which nothing fails and which were removed after the run, and stays open on the levels and bench items; DRC, LVS, routing, equivalence and power pass. The run was not made again after the rows were removed, Its own checks pass except the clock trunk rule (206.90 um of trunk wire below M5), flat timing passes (skew 78.9 ps, insertion 506.2 ps at SS), and the scan shift simulation passes; its hand-off views were not built. The targets table gives `top_24`'s figures wherever they were read; the hand-off views were not built on it.
+Run `top_24` (RTL of commit 0adcb0a, flow of commits a85347e and 6944bd3, lanes of run `lane_13`; record `runs/top_24_closure.rst`, picture `runs/top_24_routed.png`) supersedes `top_23` and is the latest top on the RTL before the sixth change: spine and placement density 0.65 (die 156,537 um2), the gaze region's leaf groups tapped higher in the tree, the planner's search register without its constant bit. Its ECO round of two passes ends at setup +3.1 ps and hold +8.2 ps in its own extraction. The whole `signoff run` on it ends SIGNOFF FAIL only on six stale pending rows of `top_23` (setup, slew, port skew, VSS drop, RTL comparison, die area), under which nothing fails and which were removed after the run, and stays open on the levels and bench items; DRC, LVS, routing, equivalence and power pass. The run was not made again after the rows were removed. Its own checks pass except the clock trunk rule (206.90 um of trunk wire below M5), flat timing passes (skew 78.9 ps, insertion 506.2 ps at SS), and the scan shift simulation passes; its hand-off views were not built. The targets table gives `top_24`'s figures beside those of run `top_25b` where they differ.
 
 Run `top_25` lays out the RTL of the sixth change (commit d8f5a47, the
 raised limit and the aborted copy start; record
