@@ -689,7 +689,9 @@ that finds ``COMMIT`` set, and otherwise only when no calibration-table write
 has been performed since the last such copy and none waits for the core. The
 status handshake copies the core's flags and counters into the register bank
 continuously. The table handshake carries one calibration-table access from
-APB to the core, which performs it when the fitter is idle.
+APB to the core, which performs it when the fitter is idle. A fit that a frame
+start asks for while an access is being performed waits until the access has
+completed, and takes the gaze samples that are latest when it begins.
 
 The snapshot changes only at the ``pclk`` edge of the take, one cycle ahead of
 the acknowledge, and at an edge at which ``presetn`` clears it. The

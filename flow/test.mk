@@ -21,6 +21,16 @@ mutants:
 	signoff run signoff/ldc_top.toml --only mutants --out $(SIGNOFF_OUT)/ldc_top.mutants
 
 # ----------------------------------------------------------------------------
+# RTL lint and the fitter's unit bench, each with a seeded fault
+# ----------------------------------------------------------------------------
+.PHONY: lint unit-fitter
+lint:
+	$(PYTHON) scripts/check_lint.py --work $(LDC_ROOT)/build/lint
+
+unit-fitter:
+	BUILD=$(LDC_ROOT)/build/fitter tests/unit/run_fitter.sh
+
+# ----------------------------------------------------------------------------
 # Slot protocol models, outside CI
 # ----------------------------------------------------------------------------
 .PHONY: model
@@ -58,4 +68,4 @@ early-lane:
 lane-checks: lane-place
 	$(MAKE) --no-print-directory check-floorplan early-lane
 
-test: bench mutants lane-checks early-top
+test: lint unit-fitter bench mutants lane-checks early-top

@@ -81,6 +81,7 @@ module fitter_tb;
   int     errors = 0;
   int     got [2][21];
   int     coef_count = 0;
+  int     passes = 0;
 
   function automatic longint s32(input longint v);
     return (v >= 64'sd2147483648) ? v - 64'sd4294967296 : v;
@@ -150,6 +151,19 @@ module fitter_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Access and pass apart
+  // --------------------------------------------------------------------------
+  // An access is performed while the fitter is idle, and a pass asked for
+  // during an access begins only once the access has completed, so a pass
+  // never runs in the cycle of an access's tbl_done.
+  always @(posedge clk) begin
+    if (rst_n && busy && tbl_done) begin
+      errors <= errors + 1;
+      $display("pass running in the cycle of a table access's tbl_done");
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Table access as the handshake performs it
   // --------------------------------------------------------------------------
   task automatic table_access(input bit we, input int addr, input longint data,
@@ -207,8 +221,13 @@ module fitter_tb;
     end
   endtask
 
-  task automatic run_pass(input logic [31:0] g0, input logic [31:0] g1, output int cycles);
+  // The gaze changes in the cycle after start, which the pass must not see.
+  // A start that waits for a table access may take the gaze when the pass
+  // begins, so with wait_begin the gaze holds until busy has risen.
+  task automatic run_pass(input logic [31:0] g0, input logic [31:0] g1, output int cycles,
+                          input bit wait_begin = 1'b0);
     int t0;
+    passes++;
     model(g0, g1);
     for (int e = 0; e < 2; e++) for (int a = 0; a < 21; a++) got[e][a] = 0;
     @(negedge clk);
@@ -217,6 +236,9 @@ module fitter_tb;
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
+    if (wait_begin) begin
+      while (!busy) @(negedge clk);
+    end
     gaze0 = ~g0;
     gaze1 = ~g1;
     t0 = $time;
@@ -336,6 +358,37 @@ module fitter_tb;
       end
     end
 
+    // A pass asked for 0 to 3 cycles after a table access is requested. At 0
+    // the pass goes first and the access waits for it; at 1 the start comes
+    // in the cycle that reads the table. Writes go to words that the fit does
+    // not read, so the coefficients are the same in either order.
+    for (int delay = 0; delay < 4; delay++) begin
+      for (int we = 0; we < 2; we++) begin
+        int     a;
+        int     cycles;
+        longint rd;
+        longint word;
+        a    = we ? $urandom_range(252, 255) : $urandom_range(0, 251);
+        word = longint'($urandom);
+        fork
+          table_access(we[0], a, word, rd);
+          begin
+            repeat (delay) @(negedge clk);
+            run_pass(pick_gaze(delay), pick_gaze(delay + 2), cycles, 1'b1);
+          end
+        join
+        if (we) begin
+          cal[a] = word;
+          table_access(1'b0, a, 0, rd);
+        end
+        if (rd != cal[a]) begin
+          errors++;
+          $display("start %0d cycles after a table %s of %0d: word reads %h, expected %h",
+                   delay, we ? "write" : "read", a, rd, cal[a]);
+        end
+      end
+    end
+
     // Table writes cut by a core reset
     for (int delay = 0; delay < 6; delay++) begin
       write_with_reset($urandom_range(0, 251), $urandom, delay);
@@ -366,10 +419,10 @@ module fitter_tb;
       end
     end
 
-    if (errors == 0 && coef_count == 40 * 42)
+    if (errors == 0 && passes == 48 && coef_count == passes * 42)
       $display("PASS fitter_tb %0d coefficients", coef_count);
     else
-      $display("FAIL fitter_tb errors=%0d coefficients=%0d", errors, coef_count);
+      $display("FAIL fitter_tb errors=%0d passes=%0d coefficients=%0d", errors, passes, coef_count);
     $finish;
   end
 

@@ -41,7 +41,9 @@ The layout runs named below were made on the RTL before the six mends,
 except where a run says otherwise. The layout of the sixth change's RTL
 (commit d8f5a47), run `top_25b`, is routed and through its ECO round, and
 its whole sign-off fails on 8.5 ps of setup, two slew pins, the AXI port
-registers' skew and one router spacing violation; the targets table gives
+registers' skew and one router spacing violation. These four items now
+stand in `signoff/pending` as listed misses with their figures; the
+sign-off was not run again after the rows were added. The targets table gives
 its figures, and those of run `top_24` (RTL before the sixth change, whose
 sign-off failed only on stale pending rows) beside them where they differ.
 
@@ -108,9 +110,11 @@ bench items stay open. Its own checks fail on the flat skew (112.2 ps
 against 100 ps, at the same moved register) and the clock trunk rule
 (218.30 um), and pass SLVT share, padding and the M7 reserve; the scan shift
 simulation passes (49,739 flops). Record `runs/top_25_ring_presetn.rst`,
-picture `runs/top_25b_routed.png`. A second ECO round from the sign-off
+picture `runs/top_25b_routed.png`. The four failing items stand in
+`signoff/pending` with these figures. A second ECO round from the sign-off
 extraction, with the late-sink moves held within the port skew bar, was
-not run; the hand-off views were not built on it.
+not run, nor was a rule written to reroute the net beside the staging
+memory; the hand-off views were not built on it.
 
 The top's latest run with an ECO round before it is `top_22` (RTL of commit e83609b, flow of commits
 ca471b4 and ef0fffb, lanes of run `lane_12`'s ECO round; record
@@ -181,7 +185,7 @@ are estimates.
 | Bench run time | 40 s for all runs | 106 s of simulation for the top's twelve runs in `.ci/run` beside the top's global route (67 s on 0277573 before the runs `falling_ring` and `presetn_start` were added); the lane's runs were not timed again | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit d8f5a47 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | top: built by `make views-top` on the ECO round of run `top_22`; `make check-views-top` fails on 2 Liberty arcs, the clock to output of `pix1_valid` at TT and FF (22.28 and 16.88 ps under the routed timing against a 1% bar; within it at SS); every other arc, among them the gaze ready arcs that failed on `top_19`'s views, the LEF, netlist and SDC pass; `make figures-top` wrote its figures; lane: built and checked (pass) on the ECO round of run `lane_11` | open (top Liberty, 2 arcs) | runs `lane_11` and `top_22` ECO rounds |
 | Continuous integration | about 20 minutes | whole `.ci/run` 27 min 57 s from a clean clone with an empty HOME, the machine otherwise idle (32 min 8 s on d8f5a47 beside the top's global route) | near | `.ci/run`, commit 6c52558 |
-| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_25b` (RTL d8f5a47): SIGNOFF FAIL with 20 checks passing; fails setup (-8.5 ps), slew (2 pins), the AXI port registers' skew (77.1 ps) and routing (one M2 spacing violation beside `u_broadcaster0`'s staging memory); DRC, LVS, equivalence, the RTL comparison (24 of 49,008 compare points on random cycles), the static drop, power and the die goal pass; open the levels check (the lane's recorded report is OPEN and predates three files of the sixth change) and the bench, coverage, gatesim and mutant items (the mutant check ends in an error: its run without a mutant fails the workload on the RTL as Yosys reads it); run `top_24` (RTL 0adcb0a) failed only on six stale pending rows of `top_23`; lane ECO rounds of runs `lane_12` and `lane_13`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL (a release run admits no open item); the top's release run was not made | open | `runs/signoff.csv`; `signoff/pending`; release run of commit 8b6fac8 |
+| Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_25b` (RTL d8f5a47): SIGNOFF FAIL with 20 checks passing; fails setup (-8.5 ps), slew (2 pins), the AXI port registers' skew (77.1 ps) and routing (one M2 spacing violation beside `u_broadcaster0`'s staging memory), which now stand in `signoff/pending` as listed misses (rows added after the run, which was not made again); DRC, LVS, equivalence, the RTL comparison (24 of 49,008 compare points on random cycles), the static drop, power and the die goal pass; open the levels check (the lane's recorded report is OPEN and predates three files of the sixth change) and the bench, coverage, gatesim and mutant items (the mutant check ends in an error: its run without a mutant fails the workload on the RTL as Yosys reads it); run `top_24` (RTL 0adcb0a) failed only on six stale pending rows of `top_23`; lane ECO rounds of runs `lane_12` and `lane_13`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL (a release run admits no open item); the top's release run was not made | open | `runs/signoff.csv`; `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -303,8 +307,13 @@ The test command, which continuous integration runs, is
 
     make test
 
-It runs the bench at both levels (`signoff run --only lock,design,bench`),
-the mutant check at both levels, the lane's flow through global placement,
+It runs Verilator's lint with every warning on both levels' RTL (`make
+lint`, which fails on any warning but five unused package sizes, and
+which also lints the top once with the fitter's `tbl_busy` driver removed
+and fails unless the lint reports it), the fitter's unit bench (`make
+unit-fitter`, which also runs once on that seeded fault and fails unless
+the bench does), the bench at both levels (`signoff run --only
+lock,design,bench`), the mutant check at both levels, the lane's flow through global placement,
 the floorplan, scan and supply check and `signoff run --early` on that
 placement, and the top's synthesis with black-box lanes followed by
 `signoff run --early` on that netlist. Without the bench and the mutants it
@@ -314,6 +323,8 @@ stages run in `make signoff`.
 
 | Target | Does |
 |---|---|
+| `make lint` | Verilator lint of both levels' RTL with every warning, and of the top with one seeded undriven net |
+| `make unit-fitter` | the fitter's unit bench against a reference fit, and once more on a fitter whose `tbl_busy` has no driver |
 | `make bench` | the bench at both levels |
 | `make mutants` | the sign-off command's mutant check at both levels |
 | `make model` | the Murphi models and the reference-vector check (outside CI) |
