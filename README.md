@@ -311,8 +311,9 @@ It runs Verilator's lint with every warning on both levels' RTL (`make
 lint`, which fails on any warning but five unused package sizes, and
 which also lints the top once with the fitter's `tbl_busy` driver removed
 and fails unless the lint reports it), the fitter's unit bench (`make
-unit-fitter`, which also runs once on that seeded fault and fails unless
-the bench does), the bench at both levels (`signoff run --only
+unit-fitter`, which also runs the bench once on that seeded fault and
+fails unless the bench fails there; both seen to fail on the RTL without that line, record
+`runs/lint_fitter_fault.rst`), the bench at both levels (`signoff run --only
 lock,design,bench`), the mutant check at both levels, the lane's flow through global placement,
 the floorplan, scan and supply check and `signoff run --early` on that
 placement, and the top's synthesis with black-box lanes followed by
