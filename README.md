@@ -184,7 +184,7 @@ are estimates.
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.2% branches over eleven runs; lane 100% and 99.0% over ten | not judged by the committed configuration while a run fails | as for mutants |
 | Bench run time | 40 s for all runs | 106 s of simulation for the top's twelve runs in `.ci/run` beside the top's global route (67 s on 0277573 before the runs `falling_ring` and `presetn_start` were added); the lane's runs were not timed again | open: workload and top_edge alone need about 40 s | sign-off bench check in `.ci/run`, commit d8f5a47 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of each level, read back once | top: built by `make views-top` on the ECO round of run `top_22`; `make check-views-top` fails on 2 Liberty arcs, the clock to output of `pix1_valid` at TT and FF (22.28 and 16.88 ps under the routed timing against a 1% bar; within it at SS); every other arc, among them the gaze ready arcs that failed on `top_19`'s views, the LEF, netlist and SDC pass; `make figures-top` wrote its figures; lane: built and checked (pass) on the ECO round of run `lane_11` | open (top Liberty, 2 arcs) | runs `lane_11` and `top_22` ECO rounds |
-| Continuous integration | about 20 minutes | whole `.ci/run` 27 min 57 s from a clean clone with an empty HOME, the machine otherwise idle (32 min 8 s on d8f5a47 beside the top's global route) | near | `.ci/run`, commit 6c52558 |
+| Continuous integration | about 20 minutes | whole `.ci/run` 38 min 17 s from a clean clone with an empty HOME, the machine otherwise idle, with the RTL lint and the fitter's unit bench (27 min 57 s on 6c52558 without them, on an earlier build machine) | open | `.ci/run`, commit b0b8385 |
 | Sign-off | SIGNOFF PASS at every level | top ECO round of run `top_25b` (RTL d8f5a47): SIGNOFF FAIL with 20 checks passing; fails setup (-8.5 ps), slew (2 pins), the AXI port registers' skew (77.1 ps) and routing (one M2 spacing violation beside `u_broadcaster0`'s staging memory), which now stand in `signoff/pending` as listed misses (rows added after the run, which was not made again); DRC, LVS, equivalence, the RTL comparison (24 of 49,008 compare points on random cycles), the static drop, power and the die goal pass; open the levels check (the lane's recorded report is OPEN and predates three files of the sixth change) and the bench, coverage, gatesim and mutant items (the mutant check ends in an error: its run without a mutant fails the workload on the RTL as Yosys reads it); run `top_24` (RTL 0adcb0a) failed only on six stale pending rows of `top_23`; lane ECO rounds of runs `lane_12` and `lane_13`: SIGNOFF OPEN, 24 checks pass, open only the bench, coverage, mutants and gatesim items of the steepest lines; `signoff run --release` on the lane of run `lane_11`: SIGNOFF FAIL (a release run admits no open item); the top's release run was not made | open | `runs/signoff.csv`; `signoff/pending`; release run of commit 8b6fac8 |
 
 Open items stand in `signoff/pending` with their figures.
