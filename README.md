@@ -317,7 +317,7 @@ fails unless the bench fails there; both seen to fail on the RTL without that li
 lock,design,bench`), the mutant check at both levels, the lane's flow through global placement,
 the floorplan, scan and supply check and `signoff run --early` on that
 placement, and the top's synthesis with black-box lanes followed by
-`signoff run --early` on that netlist. Without the bench and the mutants it
+`signoff run --early` on that netlist. Without the lint, the fitter bench, the bench and the mutants it
 takes about 20 minutes on the build machine, most of it in the two
 syntheses and the lane's global placement. Legal placement and the later
 stages run in `make signoff`.
