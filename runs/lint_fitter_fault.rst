@@ -51,8 +51,10 @@ high. On the unchanged sources (48 passes)::
   fault_table_busy: fault detected
   fitter: 1 passed, 0 failed
 
-On the copy without the line, the script returned 1::
+On the copy without the line, the script returned 1 (the bench's own line
+giving the cycles of its first pass left out)::
 
+  fitter_tb: fail
   pass running in the cycle of a table access's tbl_done
   pass running in the cycle of a table access's tbl_done
   FAIL fitter_tb errors=2 passes=48 coefficients=2016

@@ -46,7 +46,7 @@ bench() {
 bench map_mul_tb  $rtl/ldc_map_mul.sv $unit/map_mul_tb.sv
 bench map_unit_tb $map_rtl $unit/plan_model_pkg.sv $unit/map_unit_tb.sv
 bench planner_tb  $map_rtl $rtl/ldc_planner.sv $unit/plan_model_pkg.sv $unit/planner_tb.sv
-bench fitter_tb   $map_rtl $fit_rtl $models $unit/plan_model_pkg.sv $unit/fitter_tb.sv
+BUILD="$out/fitter" "$unit/run_fitter.sh" || { echo "FAIL: fitter_tb, see $out/fitter"; exit 1; }
 
 # Trial timing only with --synth
 [ "${1:-}" = "--synth" ] || exit 0
